@@ -1,0 +1,186 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started. The
+review worked concrete cases through the plan and recomputed its budgets, and it
+kept only faults that a failing case could show. Rows O1 to B4 are its findings,
+grouped as ordinary operation (O), limits, errors and mode changes (E) and
+budgets (B). A second review of the same kind covered the architecture as it
+stood once design work had begun, and rows S1 to S5 are its findings.
+
+Each fix below is part of the specification. The last column names the test or
+run that covers the row. Their results are kept in the run records, and none is
+recorded yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The weight stream wrote the two weight SRAMs alternately every cycle,
+       while the loader needs both in the same cycle 16 times a step. A wave
+       loading new weights ran dense steps at 48 cycles, or started about
+       1,000 cycles late.
+     - serious
+     - The stream holds each even K row in a register and writes a pair to both
+       SRAMs on the odd beat, leaving the other cycles to the loader. A loading
+       wave's steps start as their pairs are stored and loaded.
+     - Testbench run ``loading``, back-to-back weight-loading dense waves
+       checked for 32-cycle steps
+   * - O2
+     - The eighth block of a dense word entering an empty window has seven
+       candidates ahead, so bounding the wait by the count ahead allowed 15
+       cycles from R to A. Keeping every entrant within 4 of the head never
+       admits an eight-block word, and counting only certain issues read dense
+       steps in 40 cycles.
+     - serious
+     - The wait is at most floor(a/L) + s. Words are admitted so that at most
+       16 candidates wait and at most two share a row, counting the issues that
+       are already certain.
+     - RTL assertions on the wait bound and the row limit, and testbench run
+       ``sparse`` with all nonzero blocks in one row
+   * - O3
+     - Half-zero steps took 20 to 21 cycles. Zero words still cost a scanner
+       read each (zeros grouped along K), and waiting for a whole weight bank
+       added a turn (zeros scattered).
+     - moderate
+     - The stream writer keeps one all-zero bit per activation word and the
+       scanner skips those words. Block b is admitted once pairs 2b and 2b+1 of
+       its step are loaded.
+     - Testbench run ``workload``, half-zero step time for both patterns
+   * - O4
+     - A drain writes both result SRAMs for 64 cycles and blocks the output,
+       and each stored beat takes the single port twice. One-step waves back
+       to back settle at one wave per 128 cycles, with ``res_tvalid`` low for
+       about 60 cycles a wave.
+     - moderate
+     - Drained beats bypass the store when it is empty and the output takes
+       them. The interface specification states the 128-cycle floor under
+       back-pressure and the gaps it causes.
+     - Testbench run ``short``, one-step waves back to back with and without
+       result back-pressure
+   * - E1
+     - No accumulator row is written during reset, so its clock gate does not
+       open and the synchronous reset does not reach its flops. The first wave
+       adds onto unknown values, and old partial sums survive a mid-wave reset.
+     - serious
+     - The reset is ORed into each functional clock-gate enable at both
+       levels.
+     - Four-state reset simulation (no unknown accumulator or control output),
+       and testbench run ``reset_compute``, which resets mid-wave and checks the
+       next wave
+   * - E2
+     - With ``rst_n`` held low, an APB status read waits for an acknowledge
+       that the reset keeps clear, and a reset just after the acknowledge lets
+       ``pclk`` capture a changing value.
+     - serious
+     - A compute-reset flag makes APB accesses to ``clk``-domain registers
+       complete at once with ``pslverr`` and zero data, and a read in flight
+       neither hangs nor tears (its synchronization is settled by S5).
+     - Testbench run ``apb_reset``, APB reads across a compute reset alone
+   * - E3
+     - The reset synchronizer output falls at once, but a registered ready stays
+       high until the next edge, so the upstream counts a beat or a whole
+       command that the reset discards.
+     - serious
+     - ``act_tready``, ``wgt_tready``, ``cmd_ready`` and ``res_tvalid`` are
+       ANDed with the synchronizer output, which is asserted asynchronously.
+     - Testbench run ``reset_compute``, ``rst_n`` asserted between edges in
+       mid-traffic and an access in the first cycle after release
+   * - E4
+     - An all-zero wave, or one whose last words are zero, never starts its
+       drain, because nothing enters the window after its last block. Results
+       return in order, so the unit stops.
+     - serious
+     - The scanner marks each wave's last word, zero or not, and the mark flows
+       as an empty issue group that starts the drain at A.
+     - Testbench run ``sparse``, an all-zero wave and a zero-tail wave
+   * - E5
+     - The result store's bandwidth on short waves, the same cause as O4.
+     - moderate
+     - As O4
+     - As O4
+   * - B1
+     - About 850 ps of a cycle remain at the slow corner after uncertainty,
+       scan and OCV. Weight read plus multiply (about 930 ps) and multiply plus
+       sum (about 970 ps) both miss, and SLVT cannot help because the
+       multipliers are over a third of all cells.
+     - serious
+     - One fused four-product dot-product tree a column, cut in carry-save form
+       by the T1/T2 register and closed in LVT. A third lane stage is allowed.
+     - Placed tile timing at the slow corner with scan, clock gates, OCV and
+       uncertainty, and the SLVT share
+   * - B2
+     - Balanced at the tile pins, the tile flops arrive 150 to 220 ps after the
+       spine registers. About 1,600 feeder-to-tile bits then need hold padding,
+       and the port registers lose about 200 ps of stream budget.
+     - serious
+     - The spine's registers and SRAMs are balanced to the tile flops' arrival,
+       using the tile's insertion carried in its timing views.
+     - Flat insertion and skew script at both corners
+   * - B3
+     - A split of 220 + 330 ps gives 577 ps with the 5% late derate, and a
+       large ASAP7 tree alone can take 300 ps, so the tile may need 250 to
+       300 ps by itself.
+     - serious
+     - About 260 ps in the tile with at most one clock-gate level and about
+       280 ps from the macro pin, against about 565 ps nominal, set from the
+       tile's first clock tree.
+     - Flat insertion script at the slow corner with derate
+   * - B4
+     - R90 turned the activation SRAMs' pin edge down, so every word would cross
+       the SRAM row.
+     - moderate
+     - The row was to be placed R270. This fix is withdrawn, because S2 allows
+       no rotated SRAM.
+     - See S2
+   * - S1
+     - No rule said when the loader may overwrite a weight-file bank. Blocks
+       still waiting in the window could read the weights of the bank's next
+       step (for example a step 0 with only block 0 nonzero in all 16 rows).
+     - serious
+     - The loader writes a bank's next step only after the last block of the
+       bank's old step has read its weights in T1, signalled by a retire
+       handshake from the scanner. The RTL asserts the order, tracked from
+       issue.
+     - RTL assertion, and testbench run ``sparse`` with resident weights and
+       only block 0 nonzero in step 0
+   * - S2
+     - The plan rotated SRAMs by 90 degrees, which a FinFET process does not
+       allow because all gates must run one way. The kit's abstract SRAM model
+       hides the fault until real SRAM layouts are merged.
+     - serious
+     - SRAMs are placed R0, R180, MX or MY only. The spine and the outline are
+       derived from the upright sizes (16.72 x 84 um and 16.72 x 42 um), so the
+       die grows (see the specification, section Floorplan). Supersedes B4.
+     - Floorplan check on macro orientation, failing on R90 and R270
+   * - S3
+     - A drained beat could bypass the store and overtake a result beat that
+       had already been read from the store but not yet sent.
+     - serious
+     - A beat bypasses only when the store is empty, no store read is in
+       progress and the store's read register is empty.
+     - Testbench run ``short``, sweeping the end of a result stall against a
+       drain
+   * - S4
+     - The top's IR-drop budget named only the SRAMs' power, not the tiles'
+       current that flows through the top's straps.
+     - moderate
+     - The top's drop analysis takes each tile's power from the tile's
+       sign-off run, the sign-off command's default for a hardened block, on
+       top of the SRAMs' fixed figures.
+     - First top sign-off run, IR check
+   * - S5
+     - The compute-reset flag changed APB responses asynchronously to
+       ``pclk``.
+     - serious
+     - Both edges of the flag pass two ``pclk`` flops before the APB logic, and
+       ``pready``, ``pslverr`` and ``prdata`` come from ``pclk`` registers.
+     - Testbench run ``apb_reset``, an APB read waiting while ``rst_n`` alone
+       falls just before a ``pclk`` edge
