@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: all ci synth-tile floorplan-tile place-tile eq-tile check-tile early-tile views-tile pictures \
+    clean-tile FORCE
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+all: place-tile
+
+include tools/tools.mk
+
+# CONTENT SUMS
+# A stage reruns when the content of its inputs changes. Their sums are taken on
+# every call and the sum file is rewritten only when they differ, so a time stamp
+# alone never reruns a stage.
+define content_sum
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# TILE SOURCES
+TILE := $(BUILD)/smu_tile
+ifneq ($(wildcard designs/smu_tile.json),)
+TILE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/smu_tile.json"))["files"]))')
+else
+TILE_RTL := rtl/smu_pkg.sv rtl/smu_clock_gate.sv \
+    $(wildcard rtl/smu_tile*.sv rtl/smu_wrf*.sv rtl/smu_lane*.sv rtl/smu_acc*.sv)
+endif
+TILE_KEEP := smu_wrf smu_wrf_read smu_lane smu_acc smu_acc_port
+TILE_SDC := constraints/smu_tile_func.sdc constraints/smu_tile_common.sdc
+TILE_FLOW := flow/tile/settings.tcl flow/common/platform.tcl flow/common/scan.tcl \
+    flow/common/checks.tcl $(TILE_SDC)
+
+# TILE SYNTHESIS
+$(TILE)/1_synth.sum: $(TILE_RTL) tools/synth.tcl $(TILE_SDC) FORCE
+	$(content_sum)
+$(TILE)/1_synth.v: $(TILE)/1_synth.sum
+	$(call synthesize,smu_tile,$(TILE),constraints/smu_tile_func.sdc,$(TILE_RTL),$(TILE_KEEP),)
+synth-tile: $(TILE)/1_synth.v
+
+# TILE FLOORPLAN, GRID AND SCAN SWAP
+$(TILE)/2_1_floorplan.sum: $(TILE)/1_synth.v flow/tile/floorplan.tcl $(TILE_FLOW) FORCE
+	$(content_sum)
+$(TILE)/2_1_floorplan.odb: $(TILE)/2_1_floorplan.sum
+	$(call layout_stage,flow/tile/floorplan.tcl,$(TILE),2_1_floorplan)
+
+$(TILE)/2_2_grid.sum: $(TILE)/2_1_floorplan.odb flow/tile/pdn.tcl $(TILE_FLOW) FORCE
+	$(content_sum)
+$(TILE)/2_2_grid.odb: $(TILE)/2_2_grid.sum
+	$(call layout_stage,flow/tile/pdn.tcl,$(TILE),2_2_grid)
+
+$(TILE)/2_3_scan.sum: $(TILE)/2_2_grid.odb flow/tile/scan.tcl $(TILE_FLOW) FORCE
+	$(content_sum)
+$(TILE)/2_3_scan.odb: $(TILE)/2_3_scan.sum
+	$(call layout_stage,flow/tile/scan.tcl,$(TILE),2_3_scan)
+floorplan-tile: $(TILE)/2_3_scan.odb
+
+# TILE PLACEMENT
+$(TILE)/3_1_global.sum: $(TILE)/2_3_scan.odb flow/tile/global_place.tcl $(TILE_FLOW) FORCE
+	$(content_sum)
+$(TILE)/3_1_global.odb: $(TILE)/3_1_global.sum
+	$(call layout_stage,flow/tile/global_place.tcl,$(TILE),3_1_global)
+
+$(TILE)/3_place.sum: $(TILE)/3_1_global.odb flow/tile/place.tcl $(TILE_FLOW) FORCE
+	$(content_sum)
+$(TILE)/3_place.odb $(TILE)/3_place.def $(TILE)/3_place.v &: $(TILE)/3_place.sum
+	$(call layout_stage,flow/tile/place.tcl,$(TILE),3_place)
+place-tile: $(TILE)/3_place.def
+
+# TILE CHECKS
+$(TILE)/eq.sum: $(TILE)/3_place.v $(TILE)/1_synth.v $(TILE_RTL) tools/eq_netlist.py FORCE
+	$(content_sum)
+$(TILE)/eq.pass: $(TILE)/eq.sum
+	$(call equivalence,smu_tile,$(TILE_RTL),$(TILE)/3_place.v,$(TILE)/1_synth.stages,$(TILE)/eq)
+	@touch $@
+eq-tile: $(TILE)/eq.pass
+
+early-tile: $(TILE)/3_place.def
+	signoff run signoff/smu_tile.toml --early $(TILE)/3_place.def
+
+check-tile: $(TILE)/3_place.def
+	python3 scripts/check_layout.py tile --def $(TILE)/3_place.def --settings flow/tile/settings.tcl \
+	    $(foreach flavour,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+
+# TILE VIEWS FOR THE TOP
+# Each corner's timing view is written in a session of its own, since a session
+# with both corners gives the fast view the slow clock-to-output times.
+$(TILE)/smu_tile.lef $(TILE)/smu_tile_ss.lib: export VIEW_CORNER = ss
+$(TILE)/smu_tile.lef $(TILE)/smu_tile_ss.lib &: $(TILE)/3_place.odb flow/tile/views.tcl flow/common/platform.tcl
+	$(call layout_stage,flow/tile/views.tcl,$(TILE),views_ss)
+$(TILE)/smu_tile_ff.lib: export VIEW_CORNER = ff
+$(TILE)/smu_tile_ff.lib: $(TILE)/3_place.odb flow/tile/views.tcl flow/common/platform.tcl
+	$(call layout_stage,flow/tile/views.tcl,$(TILE),views_ff)
+$(TILE)/smu_tile_tt.lib: export VIEW_CORNER = tt
+$(TILE)/smu_tile_tt.lib: $(TILE)/3_place.odb flow/tile/views.tcl flow/common/platform.tcl
+	$(call layout_stage,flow/tile/views.tcl,$(TILE),views_tt)
+views-tile: $(TILE)/smu_tile.lef $(TILE)/smu_tile_ss.lib $(TILE)/smu_tile_tt.lib $(TILE)/smu_tile_ff.lib
+
+# PICTURES
+pictures: runs/smu_tile_placed.png
+runs/smu_tile_placed.png: $(TILE)/3_place.def flow/common/picture.tcl
+	$(call picture,$<,$@,1200)
+
+# CONTINUOUS INTEGRATION
+ci: place-tile eq-tile check-tile
+
+clean-tile:
+	rm -rf $(TILE)
+
+FORCE:
+
+# THE TOP LEVEL
+-include tools/top.mk

@@ -1,0 +1,33 @@
+# Stops the flow on a timing end that no constraint reaches, on a port without a
+# budget and on a register without a clock, with the list in the given file.
+proc check_constraints {report} {
+    check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
+        -no_clock -loops -generated_clocks > $report
+    if {[file size $report] > 0} {
+        error "constraints leave gaps, see $report"
+    }
+}
+
+# Stops the flow on a cell whose supply pin is on no net, and on a supply net whose
+# shapes do not all join. Before legal placement the cells are not yet on the rails,
+# so only the grid itself is checked.
+proc check_supplies {nets {legal 1}} {
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[$term getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+                incr open
+            }
+        }
+    }
+    if {$open > 0} {
+        error "$open supply pins are on no net"
+    }
+    foreach net $nets {
+        if {$legal} {
+            check_power_grid -net $net
+        } else {
+            check_power_grid -net $net -floorplanning
+        }
+    }
+}

@@ -1,0 +1,48 @@
+# FLOORPLAN
+set edge_margin 2.16                    ;# die edge to core, free of rows
+set side_channel 2.16                   ;# between neighbouring tiles of a row
+set centre_channel 8.64                 ;# between tiles 1 and 2, 5 and 6: the clock trunk
+set channel_limit 12.0                  ;# widest channel between tiles
+set band_gap 6.48                       ;# tile row to SRAM row: halo, feeder band, halo
+set centre_column 60.48                 ;# scanner and scheduler, and room for the band traffic
+set logic_column 19.44                  ;# in front of an SRAM group's pins, rows of 15 um between halos
+set sram_channel 4.32                   ;# routing channel between the SRAMs of a group, no rows
+set macro_halo_x 2.16
+set macro_halo_y 1.08
+set row_min_width 14.0                  ;# shorter row pieces beside a macro get no tap
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_L
+set placement_grid 0.432                ;# common step of the M5 tracks and the sites
+set row_grid 2.16                       ;# common step of the rows and the M4 tracks
+
+# PINS
+set edge_pin_layer M7                   ;# north and south edges, above the tiles
+set side_pin_layer M4                   ;# west edge, into the spine
+set clock_pin_layer M5
+set clock_pin_gap 4.0                   ;# free edge either side of the clock pin
+set pin_corner_keepout 10.0
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m5_strap_offset 0.3
+set top_strap_width 1.6                 ;# M8 and M9
+set top_strap_pitch 12.5
+set top_strap_offset 3.0
+set stack_via_cut_pitch 0.114           ;# wider than pdngen's own, for the V6 to V8 spacing rules
+set top_via_cut_pitch 0.114
+set supply_point_pitch 50.0             ;# feed points on the M9 straps
+
+# SCAN
+set tile_chains 16
+set clk_chains 2
+set clk_chain_first 16
+set pclk_chain 18
+set scan_band_height 5.4
+
+# PLACEMENT
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.7
