@@ -1,0 +1,42 @@
+include = "signoff/smu_tile.limits.toml"
+design = "designs/smu_tile.json"
+
+[files]
+synth = "build/smu_tile/1_synth.v"
+def = "build/smu_tile/final.def"
+gds = "build/smu_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smu_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smu_tile_shift.sdc"]
+
+# PORT BUDGETS
+# The tile sits between the top's feeder registers and its drain registers; the
+# derivation is in the specification, section Tile boundary budgets.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["iss_*", "wld_*", "drn_*", "rst_n", "scan_*", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after a first global placement"
