@@ -318,10 +318,10 @@ drain and the fixed latencies.
 
    * - Workload
      - Limit
-     - At L = 4
+     - At L = 5
    * - Dense steps
      - step time x L / 128 at most 1.01
-     - at most 32.32 cycles
+     - at most 25.86 cycles
    * - Half of each step's blocks zero
      - recorded as step time x L / 64
      - 16 to 18 cycles expected
@@ -355,7 +355,7 @@ Register map
      - ``pclk``
      - RO
      - 0x534D in bits 31:16, version 0x01 in bits 15:8, L in bits 7:0
-       (0x534D0104 at L = 4)
+       (0x534D0105 at L = 5)
    * - 0x004
      - CTRL
      - ``pclk``

@@ -15,11 +15,16 @@ placed eight times. ``smu_top`` holds the eight SRAMs, the zero scanner, the
 scheduler, the feeders, the stream and APB interfaces, and the clock and power
 structure that serves the tiles. Tile t owns output columns 2t and 2t+1.
 
-The lane count L sets the size of the tile and the peak rate. We plan L = 4
-(``smu_pkg::LANES``), and trial synthesis may move it between 3 and 6 to bring
-the tile nearest 28,000 cells. Figures in this document are for L = 4 unless
-they are written in terms of L. At L = 4 the unit issues four blocks a cycle,
-which is 256 multiply-accumulates a cycle over the eight tiles.
+The lane count L sets the size of the tile and the peak rate. The plan had
+L = 4, and trial synthesis may move it between 3 and 6 to bring the tile nearest
+28,000 cells. We set L = 5 (``smu_pkg::LANES``). At synthesis the tile had
+25,324 cells at L = 5 and 30,527 at L = 6, 2,676 and 2,527 from the estimate, so
+the two are about equally near. Placed, they had 26,775 and 32,252 cells, and
+only L = 5 keeps the macro near the 239,000 placed cells of the requirements
+(the lane trial's run record has every count). Figures in this document are for
+L = 5 unless they are written in terms of L or marked as the plan's. At L = 5
+the unit issues five blocks a cycle, which is 320 multiply-accumulates a cycle
+over the eight tiles.
 
 The interface specification gives what is seen at the ports, including the
 stream formats, the command, the APB registers and the cases where requests
@@ -191,7 +196,7 @@ tiles.
 Pipeline
 ========
 
-The pipeline for one block, at L = 4 and without a third lane stage, runs as
+The pipeline for one block, without a third lane stage, runs as
 follows. Cycle c is the cycle of the activation SRAM read.
 
 .. list-table::
@@ -345,15 +350,17 @@ store is full.
 Throughput
 ==========
 
-A dense step holds 16 x 8 = 128 nonzero blocks, so it takes 128/L cycles (32 at
-L = 4), and steps follow each other with no gap because the scanner reads ahead
-across steps. A step with half its blocks zero holds 64 blocks, which is 16
-cycles of issue at L = 4. Its weights take 16 cycles to load and row conflicts
-cost issue slots, so we expect 16 to 18 cycles. A 16-step dense wave takes 512
+A dense step holds 16 x 8 = 128 nonzero blocks, so it takes 128/L cycles (25.6
+at L = 5), and steps follow each other with no gap because the scanner reads
+ahead across steps. A step with half its blocks zero holds 64 blocks, which is
+12.8 cycles of issue at L = 5. Its weights take 16 cycles to load, so the step
+takes 16 cycles, and row conflicts may add a little. A 16-step dense wave takes 512
 cycles plus the 64-cycle drain.
 
 A wave that loads weights cannot run faster than its weight stream, which is 32
-beats a step. That matches the dense step time at L = 4.
+beats a step. Each pair also takes one write and one read cycle of the
+single-port weight SRAMs, so 32 cycles a step is the bound, and it is above the
+dense step time at L = 5.
 
 A one-step wave is bounded by the drain and the result store. Each beat that
 passes through the store takes the single port twice, once to write and once to
@@ -372,8 +379,9 @@ The tile is a rectangle near 3:2 at 54% utilization, routed on M1 to M6.
   3,500 um2 of cells. About 2,900 of them are scan flops of 0.36 um2
   (``SDFHx1``), roughly 1,060 um2.
 - At 54% utilization the tile needs about 6,480 um2. At 3:2 that is
-  98.6 x 65.7 um, so we plan about 98 x 66 um.
-- The floorplan script sets the real outline from the synthesized area.
+  98.6 x 65.7 um, so the plan had about 98 x 66 um.
+- The floorplan script sets the real outline from the synthesized area. At
+  L = 5 it is 106.92 x 72.09 um (7,708 um2), with 26,775 cells placed at 53.4%.
 
 All signal pins sit on the north (long) edge on M5, ordered lane by lane
 (``iss_*`` of lane 0, then lane 1, and so on), then ``wld_*``, ``drn_*``,
@@ -433,8 +441,7 @@ east. All eight stand in one row across the spine:
   the die width. The APB logic and its synchronizers sit at the spine's west
   end, beside the APB pins.
 
-The die follows from these sizes. It is an estimate until the floorplan run
-gives it from the tile's real outline.
+The die follows from these sizes and from the tile's real outline at L = 5.
 
 .. list-table::
    :header-rows: 1
@@ -444,17 +451,17 @@ gives it from the tile's real outline.
      - Size
      - Source
    * - Four tiles
-     - 4 x 98.6 = 394.4 um
-     - tile estimate
+     - 4 x 106.92 = 427.7 um
+     - tile floorplan
    * - Three channels
      - 2.16 + 8.64 + 2.16 = 13.0 um
      - channel limit
    * - Width with a 2.16 um edge margin each side
-     - about 412 um
-     -
+     - 445.8 um
+     - on the 0.432 um placement grid
    * - Two tile rows
-     - 2 x 65.7 = 131.4 um
-     - tile estimate
+     - 2 x 72.09 = 144.2 um
+     - tile floorplan
    * - SRAM row
      - 84 um
      - upright SRAM
@@ -462,17 +469,18 @@ gives it from the tile's real outline.
      - 2 x 6.48 = 13.0 um
      - estimate, see below
    * - Height with a 2.16 um edge margin each side
-     - about 233 um
-     -
+     - 247.1 um
+     - on the 2.16 um row grid
    * - Die
-     - about 412 x 233 um, 95,800 um2
-     - estimate
+     - 445.8 x 247.1 um, 110,140 um2
+     - top floorplan
 
-The plan had 430 x 200 um (86,000 um2), which left 68 um for the spine and its
-bands. That cannot hold an 84 um SRAM, so the die grows by about 11% even
-though the narrower channels take back some width.
+The plan had 430 x 200 um (86,000 um2) at L = 4, which left 68 um for the spine
+and its bands. That cannot hold an 84 um SRAM, so the die grew by about 11% at
+L = 4 (413 x 235 um in the first placed run), and the fifth lane adds another
+14% through the tile's outline.
 
-Each band holds about 600 flops at L = 4 (the row's copy of the issue group, 164
+Each band holds about 640 flops at L = 5 (the row's copy of the issue group, 205
 bits, plus the weight-load, drain request and drain data registers of four
 tiles, and the tile reset register), roughly 220 um2 of flops. That is less than
 one micron of height across the die, so the band's height is set by repeaters
@@ -713,11 +721,11 @@ tile does not use.
    :widths: 40 20 20 20
 
    * - Tile pins
-     - L = 4
+     - L = 5
      - L = 6
      - Per lane
    * - ``iss_*``
-     - 164
+     - 205
      - 246
      - 41
    * - ``wld_*``
@@ -733,12 +741,12 @@ tile does not use.
      - 8
      -
    * - Total
-     - 279
+     - 320
      - 361
      -
 
-The 98 um pin edge has about 2,040 tracks at the 0.048 um pitch of M5, so the
-pins take one track in seven at L = 4.
+The 107 um pin edge has about 2,220 tracks at the 0.048 um pitch of M5, so the
+320 pins take one track in seven at L = 5.
 
 Cells and area
 --------------
@@ -750,7 +758,7 @@ Cells and area
    * - Item
      - Estimate
      - Limit
-   * - Tile cells at L = 4
+   * - Tile cells (the plan's, at L = 4)
      - 28,000
      - 56,000
    * - Top cells, tiles excluded
@@ -781,8 +789,8 @@ make up the rest.
 
    * - Area item
      - Estimate
-   * - Eight tiles
-     - 8 x 6,500 um2
+   * - Eight tiles (floorplan at L = 5)
+     - 8 x 7,708 um2
    * - Six 256 x 128 SRAMs (16.72 x 84 um)
      - 8,427 um2
    * - Two 256 x 64 SRAMs (16.72 x 42 um)
@@ -790,7 +798,12 @@ make up the rest.
    * - Spine logic
      - about 3,000 um2
    * - Die
-     - about 95,800 um2 (412 x 233 um)
+     - 110,140 um2 (445.8 x 247.1 um, top floorplan)
+
+The tiles fill 56% of the die and the SRAMs 9%. The spine row is as long as
+four tiles but holds only 117 um of SRAM and the logic columns in front of them,
+so its ends are mostly empty. Narrower tiles would shorten it, and we leave that
+for the outline review before RTL freeze.
 
 The macro is placed 144 times on the die, so each square micron here is paid 144
 times.
@@ -828,8 +841,9 @@ Assertions in the RTL
 Status of the figures
 =====================
 
-The figures in this document are planning estimates or limits. None has been
-measured yet. The run records keep the measured figures as they come.
+The figures in this document are planning estimates or limits, except those
+marked as coming from a floorplan or a run. The run records keep the measured
+figures as they come.
 
 The kit's SRAM models are abstract and characterized at the typical corner only,
 so any timing through an SRAM at the slow or fast corner, and the SRAM power,

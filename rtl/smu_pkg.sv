@@ -1,7 +1,7 @@
 // Sizes shared by every level of the matrix unit.
 package smu_pkg;
 
-  localparam int LANES = 4;           // dot-product lanes per tile, 3 to 6
+  localparam int LANES = 5;           // dot-product lanes per tile, 3 to 6
   localparam int TILES = 8;
   localparam int ROWS = 16;
   localparam int BLOCKS = 8;          // blocks of four along K per row and step

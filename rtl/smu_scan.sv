@@ -36,7 +36,7 @@ module smu_scan
 );
 
   localparam int WINDOW = 16;             // slots of smu_sched
-  localparam int CAPACITY = (4 * LANES < WINDOW) ? 4 * LANES : WINDOW;
+  localparam int CAPACITY = (4 * LANES < WINDOW) ? 4 * LANES : WINDOW;  // 12 at L = 3 keeps the wait within four cycles
   localparam int FILL_MAX = CAPACITY - BLOCKS + LANES;
 
   // WAVE AND STEP STATE
@@ -81,12 +81,11 @@ module smu_scan
   assign weights_ready = pairs_loaded >= {next_word[3:1], 1'b0} + 5'd2;
 
   // WINDOW ADMISSION
-  // A word read now enters the window at the end of the next cycle and takes eight
-  // slots that are free then, including those emptied by that cycle's pick. No row
-  // holds more than two candidates, so that pick takes at least L of the FILL_MAX
-  // candidates allowed at the start of the next cycle, which leaves room for eight
-  // blocks within the capacity. This cycle's pick is certain from the counts alone,
-  // and the blocks of the word now in S come late from its zero detect, so they are
+  // A word read now enters at the end of the next cycle, into slots free then or
+  // emptied by that cycle's pick. No row holds more than two candidates, so with at
+  // most FILL_MAX candidates at the start of that cycle its pick leaves room for eight
+  // blocks within CAPACITY. This cycle's pick is certain from the counts alone, and
+  // the blocks of the word now in S come late from its zero detect, so they are
   // compared last.
 
   logic              all_rows_now;        // every present row issues this cycle

@@ -29,7 +29,7 @@ module smu_sched
 );
 
   localparam int WINDOW = 16;
-  localparam int CAPACITY = (4 * LANES < WINDOW) ? 4 * LANES : WINDOW;  // candidates the scanner admits
+  localparam int CAPACITY = (4 * LANES < WINDOW) ? 4 * LANES : WINDOW;  // 12 at L = 3 keeps the wait within four cycles
   localparam int WAIT_MAX = (CAPACITY - 1) / LANES + 1;
   localparam int COUNT_BITS = $clog2(WINDOW) + 1;
   localparam int PAIRS = WINDOW * (WINDOW - 1) / 2;
@@ -53,7 +53,7 @@ module smu_sched
   endfunction
 
   // Count of set bits as a thermometer saturated at eight, which settles sooner than
-  // a sum. Users that need fewer bits leave the rest unconnected.
+  // a sum on the pick loop.
   typedef logic [BLOCKS:0] tally_t;       // bit k: at least k bits set, bit 0 always set
 
   function automatic tally_t merge_tally(tally_t low, tally_t high);
@@ -128,10 +128,9 @@ module smu_sched
 
   // SLOT ALLOCATION
   // A word takes eight slots, zero blocks included. Its first blocks take the slots
-  // that are free at the start of the cycle, lowest slot first, so that only the
-  // count of free slots is needed early. The remaining blocks take the slots that
-  // this cycle's lanes empty, lane k's slot taking block free + k. Lanes run in age
-  // order, so the age bits between two refilled slots keep their meaning.
+  // that are free at the start of the cycle, lowest first, and the rest take the
+  // slots that this cycle's lanes empty, lane k's slot taking block free + k. Lanes
+  // run in age order, so the age bits between two refilled slots stay valid.
 
   logic [WINDOW-1:0] free;
   tally_t            free_count;
