@@ -91,7 +91,7 @@ clean-top:
 	rm -rf $(TOP)
 
 # CONTINUOUS INTEGRATION
-ci: place-top check-top
+ci: place-top check-top early-top
 
 early-top: $(TOP)/3_place.def
-	signoff run signoff/smu_top.toml --early $(TOP)/3_place.def
+	signoff run signoff/smu_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/top_early
