@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: all ci synth-tile floorplan-tile place-tile eq-tile check-tile early-tile views-tile pictures \
+.PHONY: all ci function-top function-tile synth-tile floorplan-tile place-tile eq-tile check-tile early-tile \
+    views-tile pictures \
     clean-tile FORCE
 
 BUILD := build
@@ -80,7 +81,7 @@ $(TILE)/eq.pass: $(TILE)/eq.sum
 eq-tile: $(TILE)/eq.pass
 
 early-tile: $(TILE)/3_place.def
-	signoff run signoff/smu_tile.toml --early $(TILE)/3_place.def
+	signoff run signoff/smu_tile.toml --early $(TILE)/3_place.def --out $(BUILD)/signoff/tile_early
 
 check-tile: $(TILE)/3_place.def
 	python3 scripts/check_layout.py tile --def $(TILE)/3_place.def --settings flow/tile/settings.tcl \
@@ -105,8 +106,16 @@ pictures: runs/smu_tile_placed.png
 runs/smu_tile_placed.png: $(TILE)/3_place.def flow/common/picture.tcl
 	$(call picture,$<,$@,1200)
 
+# FUNCTION
+# The locked limits, the design lists, the testbench on the RTL and the mutants, at
+# each level. The tile's bench is the top's, with the tile taken at one instance.
+function-top:
+	signoff run signoff/smu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/top_function
+function-tile:
+	signoff run signoff/smu_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/tile_function
+
 # CONTINUOUS INTEGRATION
-ci: place-tile eq-tile check-tile
+ci: function-top function-tile place-tile eq-tile check-tile early-tile
 
 clean-tile:
 	rm -rf $(TILE)
