@@ -61,8 +61,9 @@ in the Liberty models that pass through an SRAM are estimates at SS and FF.
 Outline and pins
 ================
 
-The outline is about 412 x 233 um (an estimate, to be measured in the top's
-floorplan run). Pins lie on three edges in the R0 orientation.
+The outline is 445.82 x 247.05 um at five lanes a tile, from the top's placed run
+(run record: placement at five lanes). It may still change at the outline
+review before RTL freeze. Pins lie on three edges in the R0 orientation.
 
 .. list-table::
    :header-rows: 1
@@ -215,5 +216,4 @@ Placing 144 copies
   of them MY) with only a keep-out between them (to be measured).
 - Each copy is one sink of the compute unit's ``clk`` tree with the latency of
   its Liberty model, and one load on its supply grid.
-- At about 95,800 um2 a copy, 144 copies take about 13.8 mm2 (an estimate, to be
-  measured with the outline).
+- At 110,140 um2 a copy, 144 copies take 15.9 mm2.

@@ -556,8 +556,9 @@ Weight stream and loader on the weight store
 --------------------------------------------
 
 The weight stream and the loader share the two weight SRAMs. The stream writes a
-pair of K rows on each odd beat and has priority, and the loader reads in the
-other cycles, so the loader does not hold up the weight stream. A new set
+pair of K rows on each odd beat, and the loader reads in the other cycles. When
+the loader falls more than two pairs behind the stream and has a free weight-file
+bank, ``wgt_tready`` falls until the loader has caught up or has no free bank. A new set
 overwrites a word of the store only after all earlier commands have loaded that
 word, and ``wgt_tready`` stays low until then. Each wave therefore computes with
 the set it brings or with the resident set as defined above, and never with a

@@ -132,6 +132,13 @@ step's 16 pairs load in 16 cycles. A loading wave's steps start as their pairs
 are stored and loaded, not after the whole set. The set stays resident for later
 waves that do not load.
 
+At a wave boundary the loader waits for a weight-file bank until the next wave's
+first step has issued, and the stream goes on writing in the meantime. When the
+loader can read again with more than two stored pairs waiting, it holds the
+weight stream and reads back to back. Without this the loader would stay behind
+by the pairs written during every bank wait, since the stream takes every other
+SRAM cycle, and both SRAM ports would later stand idle at the overwrite rule.
+
 The scanner marks the wave's last word, zero or not, and the mark travels
 through S and P as an empty issue group. When it reaches A, the drain reads each
 row of each tile through read port 0 of the accumulator file, which also clears
@@ -360,7 +367,9 @@ cycles plus the 64-cycle drain.
 A wave that loads weights cannot run faster than its weight stream, which is 32
 beats a step. Each pair also takes one write and one read cycle of the
 single-port weight SRAMs, so 32 cycles a step is the bound, and it is above the
-dense step time at L = 5.
+dense step time at L = 5. Each loading wave adds a fixed gap of about 25 cycles
+from the loader's bank wait, the set change in the writer and the restart of the
+stream after a catch-up.
 
 A one-step wave is bounded by the drain and the result store. Each beat that
 passes through the store takes the single port twice, once to write and once to

@@ -19,6 +19,7 @@ module smu_loader (
   input  logic [8:0]         write_count,
   output logic [3:0]         load_seq,
   output logic [7:0]         load_addr,
+  output logic               load_behind,
 
   // Weight SRAMs, even K rows in macro 0 and odd K rows in macro 1
   output logic               sram_ce,
@@ -59,6 +60,7 @@ module smu_loader (
   logic       step_done;
   logic       wave_done;
   logic [8:0] read_count;
+  logic [8:0] stored;
   logic [1:0] bank_owned;
   logic [4:0] bank_pairs [2];
   logic       l0_valid;
@@ -135,6 +137,13 @@ module smu_loader (
 
   assign load_seq = load_cmd_seq;
   assign load_addr = {step, pair};
+
+  // CATCH-UP
+  // While the loader waits for a tile bank at a wave boundary, the stream keeps
+  // writing ahead. Once the loader can read again it holds the stream and reads
+  // back to back, because in shared cycles it would never close the gap.
+  assign stored = write_count - read_count;
+  assign load_behind = wave_started & load_cmd_load & bank_free & (stored > 9'd2);
 
   // BANK HANDSHAKE
   for (genvar index = 0; index < 2; index++) begin : g_bank

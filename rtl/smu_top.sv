@@ -106,6 +106,7 @@ module smu_top
   logic [8:0]           wgt_write_count;
   logic [3:0]           load_seq;
   logic [7:0]           load_addr;
+  logic                 load_behind;
   logic                 wgt_sram_ce;
   logic                 wgt_sram_we;
   logic [7:0]           wgt_sram_addr;
@@ -341,6 +342,7 @@ module smu_top
     .wgt_cmd_take   (wgt_cmd_take),
     .load_seq       (load_seq),
     .load_addr      (load_addr),
+    .load_behind    (load_behind),
     .write_en       (wgt_write_en),
     .write_addr     (wgt_write_addr),
     .write_even     (wgt_write_even),
@@ -365,6 +367,7 @@ module smu_top
     .write_count      (wgt_write_count),
     .load_seq         (load_seq),
     .load_addr        (load_addr),
+    .load_behind      (load_behind),
     .sram_ce          (wgt_sram_ce),
     .sram_we          (wgt_sram_we),
     .sram_addr        (wgt_sram_addr),

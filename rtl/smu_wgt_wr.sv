@@ -20,6 +20,7 @@ module smu_wgt_wr (
   // Loader position: its wave and the next pair address it reads in that wave
   input  logic [3:0]   load_seq,
   input  logic [7:0]   load_addr,
+  input  logic         load_behind,
 
   // Pair write, to the weight SRAMs through the loader
   output logic         write_en,
@@ -93,9 +94,9 @@ module smu_wgt_wr (
         end
       end
       if (accept) begin
-        wgt_tready_reg <= set_open & ~row_is_last & free_next;
+        wgt_tready_reg <= set_open & ~row_is_last & free_next & ~load_behind;
       end else begin
-        wgt_tready_reg <= set_open & free_now;
+        wgt_tready_reg <= set_open & free_now & ~load_behind;
       end
     end
   end
