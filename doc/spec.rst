@@ -376,6 +376,10 @@ passes through the store takes the single port twice, once to write and once to
 read. The resulting rates at the result port are given in the interface
 specification, section Result back-pressure.
 
+That bound holds from L = 4 up. At L = 3 a one-step dense wave's 43 cycles of
+issue and its 64-cycle drain take longer than the store's 128 cycles a wave, so
+one-step waves come about every 137 cycles there.
+
 Floorplan
 =========
 

@@ -40,3 +40,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after a first global placement"
+
+# MACROS OF THE BENCH
+# The tile is tested where it stands, in the top's bench, which needs the top's SRAMs.
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"

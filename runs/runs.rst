@@ -1,0 +1,118 @@
+Runs
+====
+
+Every run that decided something, at 943 ps. Slacks are at SS with 5% OCV and
+28 ps of uncertainty, ideal clocks before the clock tree. Area is the die's. A
+dash is a figure that the stage does not give yet. Each record beside this table
+gives the reports, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells placed
+     - Record
+   * - tile-l4-place
+     - fc7ede4
+     - tile
+     - placement
+     - +55.4
+     - 0
+     - -
+     - -
+     - -
+     - 6,546
+     - 22,880
+     - First placed runs at four lanes
+   * - top-l4-place-26
+     - before fc7ede4
+     - top
+     - trial global route
+     - not kept
+     - not kept
+     - not kept
+     - 257 edges
+     - -
+     - not kept
+     - not kept
+     - First placed runs at four lanes
+   * - top-l4-place
+     - fc7ede4
+     - top
+     - trial global route
+     - +12.4 (+45.4 placed)
+     - 0
+     - +7.4
+     - 0
+     - -
+     - 97,012
+     - 26,697
+     - First placed runs at four lanes
+   * - tile-l5-synth, tile-l6-synth
+     - fc7ede4
+     - tile
+     - placement
+     - +50.2, +14.3
+     - 0
+     - -
+     - -
+     - -
+     - 7,708, 8,982
+     - 26,775, 32,252
+     - Lane trial
+   * - tile-l5-place
+     - c9cc170
+     - tile
+     - placement
+     - +50.2
+     - 0
+     - -
+     - -
+     - -
+     - 7,708
+     - 26,775
+     - Placement at five lanes
+   * - top-l5-place
+     - c9cc170
+     - top
+     - placement
+     - +28.6
+     - 0
+     - -
+     - -
+     - -
+     - 110,140
+     - 31,558
+     - Placement at five lanes
+
+Testbench and mutant runs
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+     - Record
+   * - testbench at L = 5 before the loader fix
+     - b0130fd
+     - run ``loading`` failed, 32.44 cycles a step
+     - Weight-loading waves at five lanes
+   * - ``make function-top``
+     - c9cc170
+     - lock, design, bench and mutants passed, three control survivors
+     - Testbench and mutants at five lanes
+   * - ``make function-tile``
+     - c9cc170
+     - lock, design, bench and mutants passed, one survivor
+     - Testbench and mutants at five lanes

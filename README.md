@@ -1,0 +1,84 @@
+# Gaiban-SMU
+
+Gaiban-SMU is a sparse-dense INT8 matrix unit, delivered as an ASAP7 hard macro
+at 943 ps. It multiplies a 16 x 32 activation tile by a 32 x 16 weight tile per
+step, skips zero blocks of four activations, and accumulates a 16 x 16 INT32
+result over up to 16 steps. The macro holds eight copies of the hardened tile
+`smu_tile` (five dot-product lanes each) and the top level `smu_top` with the
+scanner, the scheduler, the stream and APB interfaces and eight SRAMs.
+
+![Top level after placement](runs/smu_top_placed.png)
+
+The specification, the interface, the design review and the integration notes
+are in `doc/`. The run records are in `runs/`.
+
+## Status
+
+The design is not signed off. Both levels are placed at 943 ps. Clock trees,
+routing, GDS and the sign-off runs are the next work. The RTL is not frozen.
+
+Figures below are from the runs named, at commit c9cc170, as the run records in `runs/`
+say (`runs/runs.rst` is the table).
+
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| Clock, placed at SS with 5% OCV and 28 ps uncertainty | 943 ps, within 5% before the first full pass | tile WNS +50.2 ps, top +28.6 ps | tile-l5-place, top-l5-place |
+| Dense step time x L / 128 | at most 1.01 | 1.001 (25.62 cycles at L = 5) | testbench run `workload` |
+| Half-zero step | recorded | 16.00 cycles | testbench run `workload` |
+| Weight-loading dense step | 32 cycles | 32.00 cycles | testbench run `loading` |
+| Lanes a tile | 3 to 6, nearest 28,000 cells | 5 (25,324 cells synthesized, 26,775 placed) | lane trial |
+| Placed cells, whole macro | about 239,000 | 245,758 (8 x 26,775 + 31,558) | tile-l5-place, top-l5-place |
+| SLVT share | at most 32% of cells | tile 11.6%, top 8.8% | tile-l5-place, top-l5-place |
+| Tile outline | about 3:2 at 54% | 106.92 x 72.09 um (1.48:1) at 53.4% | tile-l5-place |
+| Top outline | the plan's 430 x 200 um, SRAMs upright | 445.82 x 247.05 um (110,140 um2) | top-l5-place |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 17 of 20, tile 29 of 30 and 20 of 20 | `make function-top` |
+| Coverage | 90% of lines and branches | not run (from RTL freeze on) | |
+| Routing, DRC, LVS, IR drop, hold | sign-off | not run | |
+
+The SRAM models of the kit are abstract and characterized at the typical corner
+only, so every timing figure through an SRAM is an estimate.
+
+## Closed and open
+
+Closed: the specification and model, the full-size RTL at five lanes, the
+self-checking testbench, both levels' constraints, and the flow of both levels
+through placement with scan flops, clock gates and the Vt mix.
+
+Open: scan stitching checks by simulation, clock trees, routing, the hand-off
+views, GDS, the whole sign-off run at each level, flat timing, the four-state
+reset simulation and coverage.
+
+Known weaknesses, each in its run record:
+
+- Four mutants survive (three in the top's control logic, one in the tile) and
+  are not yet answered by a test or an argument in full.
+- At L = 3, which the RTL allows but we do not build, one-step waves come every
+  137 cycles rather than 128.
+- The top's own logic placed at 31,558 cells against the 15,000 of the
+  estimate, 8,770 of them buffers.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs,
+in this order:
+
+- `signoff run` on both levels with `--only lock,design,bench,mutants` (the
+  locked limits, the design lists, the testbench on the RTL, and the mutants);
+- the tile's flow through placement, the equivalence check of the placed
+  netlist against the RTL, the layout check `scripts/check_layout.py` and
+  `signoff run --early` on the placed tile;
+- the top's flow through placement with the tile's views, the layout check and
+  `signoff run --early` on the placed top.
+
+Other targets: `make place-tile`, `make views-tile`, `make place-top` and
+`make pictures`. Each stage writes its database under `build/` and reruns only
+when the content of its inputs changes.
+
+The project needs:
+
+- `signoff`, the sign-off command of the machine, which is the project's
+  sign-off;
+- the synthesis, layout and equivalence tools listed in `tools/README.rst`,
+  which also says which tool runs each step;
+- OpenROAD for the layout pictures, Verilator (run by `signoff`), Python 3 and
+  the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
