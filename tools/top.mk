@@ -3,8 +3,8 @@
 TOP := $(BUILD)/smu_top
 
 # TILE VIEWS
-# The top takes the hardened tile by its abstract and its slow timing view. Until the
-# view exists, synthesis keeps the tile as a black box with the ports of its RTL.
+# The top takes the hardened tile by its abstract and its slow timing view, which
+# make builds first, so that a clean build synthesizes the top as a later one does.
 TOP_TILE_LEF ?= $(BUILD)/smu_tile/smu_tile.lef
 TOP_TILE_LIB ?= $(BUILD)/smu_tile/smu_tile_ss.lib
 TOP_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -14,15 +14,9 @@ TOP_SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/li
 json_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
 TOP_ALL_RTL := $(call json_files,designs/smu_top.json)
 TOP_TILE_ONLY := $(filter-out rtl/smu_pkg.sv rtl/smu_clock_gate.sv,$(call json_files,designs/smu_tile.json))
-ifneq ($(wildcard $(TOP_TILE_LIB)),)
 TOP_RTL := $(filter-out $(TOP_TILE_ONLY),$(TOP_ALL_RTL))
 TOP_BOXES :=
 TOP_SYNTH_LIBS := $(SLOW_LIBS) $(TOP_SRAM_LIBS) $(TOP_TILE_LIB)
-else
-TOP_RTL := $(filter-out $(filter-out rtl/smu_tile.sv,$(TOP_TILE_ONLY)),$(TOP_ALL_RTL))
-TOP_BOXES := smu_tile
-TOP_SYNTH_LIBS := $(SLOW_LIBS) $(TOP_SRAM_LIBS)
-endif
 TOP_SDC := constraints/smu_top_func.sdc constraints/smu_top_shift.sdc constraints/smu_top_common.sdc
 TOP_FLOW := flow/top/settings.tcl flow/top/views.tcl flow/common/platform.tcl $(TOP_SDC)
 TOP_LAYOUT_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB)
@@ -32,7 +26,7 @@ $(TOP)/%: export TILE_LEF = $(abspath $(TOP_TILE_LEF))
 $(TOP)/%: export TILE_LIB_SLOW = $(abspath $(TOP_TILE_LIB))
 
 # TOP SYNTHESIS
-$(TOP)/1_synth.sum: $(TOP_RTL) tools/synth.tcl tools/top.mk $(TOP_SDC) $(wildcard $(TOP_TILE_LIB)) FORCE
+$(TOP)/1_synth.sum: $(TOP_RTL) tools/synth.tcl tools/top.mk $(TOP_SDC) $(TOP_TILE_LIB) FORCE
 	$(content_sum)
 $(TOP)/1_synth.v: $(TOP)/1_synth.sum
 	@mkdir -p $(TOP) $(GATESYN_CACHE)
@@ -93,5 +87,5 @@ clean-top:
 # CONTINUOUS INTEGRATION
 ci: place-top check-top early-top
 
-early-top: $(TOP)/3_place.def
+early-top: $(TOP)/3_place.def views-tile
 	signoff run signoff/smu_top.toml --early $(TOP)/3_place.def --out $(BUILD)/signoff/top_early
