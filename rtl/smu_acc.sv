@@ -19,6 +19,16 @@ module smu_acc
   logic [LANES-1:0][ROWS-1:0]   port_select;
   logic [LANES-1:0][63:0]       read_data;
   logic [LANES-1:0][63:0]       results;
+  bit                           reset_seen = 1'b0;   // checks only
+
+  // RESET SEEN
+  // The tile's reset comes through a register of the top, so from an arbitrary start
+  // state the checks wait until it has been seen.
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // PORT ROW SELECT
   // The drain borrows port 0, because no lane is valid in a drain cycle
@@ -75,12 +85,12 @@ module smu_acc
     assign rows[row] = row_q;
 
     // Rows of one issue group are distinct
-    assert property (@(posedge clk) disable iff (reset !== 1'b0) (hit & (hit - LANES'(1))) == '0)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) (hit & (hit - LANES'(1))) == '0)
       else $error("accumulator row %0d written by more than one lane", row);
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(drain_valid && |lane_valid))
+  assert property (@(posedge clk) disable iff (reset !== 1'b0 || !reset_seen) !(drain_valid && |lane_valid))
     else $error("drain and lane write in the same cycle");
 
 endmodule

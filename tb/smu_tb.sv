@@ -24,8 +24,8 @@ module smu_tb;
   // CLOCKS AND RESETS
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   real period_ns = 0.943;
   int cycle = 0;
 
@@ -297,10 +297,11 @@ module smu_tb;
   always @(posedge clk) begin
     automatic bit taken = res_tvalid && res_tready;
 
-    // Counters that the registers must match
+    // Counters that the registers must match. Stalls count only once the resets have
+    // acted, because res_tvalid is arbitrary at the first edge from a random start.
     if (outstanding > 0)
       busy_cycles++;
-    if (res_tvalid && !res_tready)
+    if (monitors_on && res_tvalid && !res_tready)
       stall_count++;
     if (!res_tvalid)
       idle_since_last++;
@@ -793,6 +794,11 @@ module smu_tb;
 
   // TESTS
   task automatic start_run(int pclk_offset_ps);
+    // Both resets fall before the first clock edge, so that the asynchronous clear
+    // acts from any start state
+    #0.01;
+    rst_n = 1'b0;
+    presetn = 1'b0;
     run_clocks(pclk_offset_ps / 1000.0);
     // Both reset synchronizers see clock edges while their reset is low
     repeat (3) @(posedge pclk);
@@ -1413,6 +1419,13 @@ module smu_tb;
         fail($sformatf("CTRL after presetn: read %08h with pslverr %0b", data, error));
       if (round == 1 && (!completed || error || int'(data) > waves_returned))
         fail($sformatf("WAVES right after presetn: read %0d with pslverr %0b, %0d returned", data, error, waves_returned));
+
+      // The APB logic leaves reset at the third pclk edge after the rise and answers in
+      // the cycle after it, so even CTRL sees exactly two wait states here.
+      if (round == 0 && apb_response_waits != 2)
+        fail($sformatf("CTRL right after presetn: %0d wait states, expected 2", apb_response_waits));
+      if (round == 1 && apb_response_waits < 2)
+        fail($sformatf("WAVES right after presetn: %0d wait states, expected 2 or more", apb_response_waits));
       check_id();
       check_status_live();
     end
