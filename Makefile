@@ -2,16 +2,18 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: all ci function-top function-tile synth-tile floorplan-tile place-tile eq-tile check-tile early-tile \
-    views-tile pictures \
+    cts-tile route-tile final-tile views-tile pictures \
     clean-tile FORCE
 
 BUILD := build
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 
 all: place-tile
 
 include tools/tools.mk
+include tools/sim.mk
 
 # CONTENT SUMS
 # A stage reruns when the content of its inputs changes. Their sums are taken on
@@ -87,19 +89,55 @@ check-tile: $(TILE)/3_place.def
 	python3 scripts/check_layout.py tile --def $(TILE)/3_place.def --settings flow/tile/settings.tcl \
 	    $(foreach flavour,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 
+# TILE CLOCK TREE
+$(TILE)/4_cts.sum: $(TILE)/3_place.odb flow/tile/cts.tcl flow/common/reports.tcl $(TILE_FLOW) FORCE
+	$(content_sum)
+$(TILE)/4_cts.odb: $(TILE)/4_cts.sum
+	$(call layout_stage,flow/tile/cts.tcl,$(TILE),4_cts)
+cts-tile: $(TILE)/4_cts.odb
+
+# TILE ROUTING
+$(TILE)/5_route.sum: $(TILE)/4_cts.odb flow/tile/route.tcl flow/common/reports.tcl $(TILE_FLOW) FORCE
+	$(content_sum)
+$(TILE)/5_route.odb: $(TILE)/5_route.sum
+	$(call layout_stage,flow/tile/route.tcl,$(TILE),5_route)
+route-tile: $(TILE)/5_route.odb
+
+# TILE FILL, PARASITICS AND GDS
+$(TILE)/final.sum: $(TILE)/5_route.odb flow/tile/final.tcl flow/common/reports.tcl $(TILE_FLOW) FORCE
+	$(content_sum)
+$(TILE)/final.odb $(TILE)/final.def $(TILE)/final.v &: $(TILE)/final.sum
+	$(call layout_stage,flow/tile/final.tcl,$(TILE),final)
+
+$(TILE)/final_gds.sum: $(TILE)/final.def flow/common/gds.py FORCE
+	$(content_sum)
+$(TILE)/final.gds: $(TILE)/final_gds.sum
+	$(PYTHON_EXE) flow/common/gds.py --def $(TILE)/final.def --top smu_tile --out $@ \
+	    > $(TILE)/final_gds.log 2>&1 || (tail -20 $(TILE)/final_gds.log; false)
+final-tile: $(TILE)/final.gds
+
 # TILE VIEWS FOR THE TOP
-# Each corner's timing view is written in a session of its own, since a session
-# with both corners gives the fast view the slow clock-to-output times.
+# TILE_VIEW_STAGE names the database that the views are written from: the routed
+# tile, or the placed one where the top has to start before routing (CI). Each
+# corner's timing view is written in a session of its own, since a session with
+# both corners gives the fast view the slow clock-to-output times.
+TILE_VIEW_STAGE ?= final
+TILE_VIEWS := $(TILE)/smu_tile.lef $(TILE)/smu_tile_ss.lib $(TILE)/smu_tile_tt.lib $(TILE)/smu_tile_ff.lib
+$(TILE_VIEWS): export VIEW_STAGE = $(TILE_VIEW_STAGE)
+
+.SECONDEXPANSION:
+$(TILE)/views.sum: $$(TILE)/$$(TILE_VIEW_STAGE).odb flow/tile/views.tcl flow/common/platform.tcl FORCE
+	$(content_sum)
 $(TILE)/smu_tile.lef $(TILE)/smu_tile_ss.lib: export VIEW_CORNER = ss
-$(TILE)/smu_tile.lef $(TILE)/smu_tile_ss.lib &: $(TILE)/3_place.odb flow/tile/views.tcl flow/common/platform.tcl
+$(TILE)/smu_tile.lef $(TILE)/smu_tile_ss.lib &: $(TILE)/views.sum
 	$(call layout_stage,flow/tile/views.tcl,$(TILE),views_ss)
 $(TILE)/smu_tile_ff.lib: export VIEW_CORNER = ff
-$(TILE)/smu_tile_ff.lib: $(TILE)/3_place.odb flow/tile/views.tcl flow/common/platform.tcl
+$(TILE)/smu_tile_ff.lib: $(TILE)/views.sum
 	$(call layout_stage,flow/tile/views.tcl,$(TILE),views_ff)
 $(TILE)/smu_tile_tt.lib: export VIEW_CORNER = tt
-$(TILE)/smu_tile_tt.lib: $(TILE)/3_place.odb flow/tile/views.tcl flow/common/platform.tcl
+$(TILE)/smu_tile_tt.lib: $(TILE)/views.sum
 	$(call layout_stage,flow/tile/views.tcl,$(TILE),views_tt)
-views-tile: $(TILE)/smu_tile.lef $(TILE)/smu_tile_ss.lib $(TILE)/smu_tile_tt.lib $(TILE)/smu_tile_ff.lib
+views-tile: $(TILE_VIEWS)
 
 # PICTURES
 pictures: runs/smu_tile_placed.png
@@ -115,6 +153,7 @@ function-tile:
 	signoff run signoff/smu_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/tile_function
 
 # CONTINUOUS INTEGRATION
+ci: TILE_VIEW_STAGE = 3_place
 ci: function-top function-tile place-tile eq-tile check-tile early-tile
 
 clean-tile:

@@ -34,6 +34,14 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# UNREAD INPUTS
+# test_mode is one of the tile's fixed ports. Only a reset synchronizer would read
+# it, and the tile takes its reset already synchronized and registered by the top.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the top synchronizes rst_n before the tile, so the tile has no reset synchronizer for test_mode to bypass"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,5 +1,5 @@
 # Figures of a placed or routed level, one "name value" line each, to a file and
-# to the log. Taps count toward utilization but not as cells.
+# to the log. Taps count toward utilization but not as cells, fillers not at all.
 proc report_figures {file} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -16,6 +16,9 @@ proc report_figures {file} {
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         if {[$master getType] eq "CORE_WELLTAP"} {
             set tap_area [expr {$tap_area + $area}]
+            continue
+        }
+        if {[$master getType] eq "CORE_SPACER"} {
             continue
         }
         incr cells
@@ -53,7 +56,7 @@ proc report_instance_areas {file prefixes} {
     }
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master getType] eq "CORE_WELLTAP"} {
+        if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
             continue
         }
         set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -101,4 +104,53 @@ proc instance_prefixes {expression} {
         }
     }
     return [lsort -dictionary $prefixes]
+}
+
+# The worst setup and hold slack and the setup TNS at each corner of the session.
+proc report_corner_slacks {file} {
+    set channel [open $file a]
+    foreach scene [sta::scenes] {
+        set corner [$scene name]
+        set lines [list \
+            [format "setup_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene max]]] \
+            [format "setup_tns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]] \
+            [format "hold_wns_%s_ps %.1f" $corner [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]]
+        foreach line $lines {
+            puts $channel $line
+            puts "figure: $line"
+        }
+    }
+    close $channel
+}
+
+# The clock arrival at the flops at one corner: the late arrival, derates included,
+# and the mean of early and late, which is the arrival without derates. Clock gates
+# are left out, since they are no sinks of the tree.
+proc report_clock_insertion {file clock corner} {
+    set head "([get_name [get_clocks $clock]] ^) r "
+    set late {}
+    set nominal {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+        set at [string first $head $text]
+        if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early latest] != 2} {
+            error "no clock arrival could be read at [get_full_name $pin]"
+        }
+        lappend late $latest
+        lappend nominal [expr {($early + $latest) / 2}]
+    }
+    set channel [open $file w]
+    foreach {name values} [list late $late nominal $nominal] {
+        set least [tcl::mathfunc::min {*}$values]
+        set most [tcl::mathfunc::max {*}$values]
+        set line [format "clock_insertion_%s_%s_ps min %.1f max %.1f mean %.1f skew %.1f flops %d" \
+            $name $corner $least $most [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+            [expr {$most - $least}] [llength $values]]
+        puts $channel $line
+        puts "figure: $line"
+    }
+    close $channel
 }

@@ -37,3 +37,18 @@ set scan_band_height 5.4                ;# height of the snake bands for stitchi
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
+
+# CLOCK TREE
+set clock_wire_layer M5                 ;# the tree's estimate, as the clock routes on M4 to M6
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 25
+set setup_margin 10
+set hold_margin 10                      ;# flat timing at the top reads hold inside the tile a few ps worse
+
+# ROUTING
+# Global routing leaves room on the lower layers, which the cells' pins crowd.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
