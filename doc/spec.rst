@@ -546,20 +546,19 @@ slow corner with the 5% late derate, so the nominal sum must stay below
      - Nominal
      - With 5% derate
    * - Macro pin to tile clock pin
-     - about 280 ps
-     - about 294 ps
-   * - Tile clock pin to tile flops, one clock-gate level
-     - about 260 ps
-     - about 273 ps
-   * - Total
-     - about 540 ps
-     - about 567 ps
+     - at most 387 ps
+     - at most 400 ps
+   * - Tile clock pin to tile flops, one clock-gate level, measured
+     - 158.9 to 178.4 ps
+     - 173.0 to 194.6 ps
    * - Limit
      - 566 ps
      - 595 ps
 
-This leaves about 28 ps at the slow corner. The split is set from the tile's
-first clock tree. A tile has at most one clock-gate level on any path, and the
+The plan allowed about 260 ps inside the tile. The routed tile's first clock
+tree took at most 178.4 ps (run record: the tile's clock tree and routing), so
+the split gives the top's tree up to 400 ps with the derate from the macro pin
+to the tile's clock pins. A tile has at most one clock-gate level on any path, and the
 spine's registers and SRAMs get their delay to the balance point from the top's
 tree. Insertion and flat skew over all registers and SRAMs are measured by our
 insertion and skew script at both corners.

@@ -82,3 +82,27 @@ Notes
   ``presetn`` into the APB registers and 80 ps on the SRAM loop. Placed timing
   with real wires has both met, so the estimate is pessimistic there.
 - Not run: the clock tree, routing and hold. These runs give setup at SS only.
+
+Checks seen failing on a bad input
+----------------------------------
+
+- The layout check on a copy of the placed top's DEF with ``u_act_sram_1``
+  turned to W (R90) failed with exit 1::
+
+     MISS 1 macros turned off upright, such as ['u_act_sram_1.u_mem W']
+     MISS u_act_sram_1.u_mem (W) turns its pins away from the centre
+
+- The tile's floorplan stage, with a line naming a port that does not exist
+  added to a copy of the tile's functional constraints, stopped::
+
+     [WARNING STA-0366] port 'no_such_port' not found.
+     2_1_floorplan: a constraint names nothing
+
+- The tile's global placement stage, with the output budgets of ``drn_data*``
+  taken out of a copy of the same constraints, stopped::
+
+     Warning: There are 64 output ports missing set_output_delay.
+     Error: global_place.tcl, 44 constraints leave gaps, see build/smu_tile/3_1_global.gaps.txt
+
+Not tried on a bad input in this round: the supply check of the placement
+stages.

@@ -116,3 +116,46 @@ Testbench and mutant runs
      - c9cc170
      - lock, design, bench and mutants passed, one survivor
      - Testbench and mutants at five lanes
+
+Routing and sign-off
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells placed
+     - Record
+   * - tile-l5-route
+     - bd31a99
+     - tile
+     - GDS
+     - +25.0
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0 (router)
+     - 7,708
+     - 29,716
+     - The tile's clock tree and routing
+   * - tile sign-off
+     - bd31a99
+     - tile
+     - SIGNOFF PASS
+     - +34.7
+     - 0
+     - +8.0
+     - 0
+     - passed
+     - 7,708
+     - 29,716
+     - signoff_smu_tile.txt

@@ -1,0 +1,19 @@
+name,figure,value
+smu_tile,bench_cycles,8243
+smu_tile,bench_dense_step_cycles,25.62
+smu_tile,bench_half_step_cycles,16
+smu_tile,bench_lanes,5
+smu_tile,bench_load_step_cycles,32
+smu_tile,bench_store_wave_cycles,128
+smu_tile,cell_area_um2,4165.97
+smu_tile,core_area_um2,7325.87
+smu_tile,die_area_um2,7707.86
+smu_tile,excepted_endpoints,0
+smu_tile,exceptions,2
+smu_tile,hold_slack_ns,0.008049
+smu_tile,period_ns,0.943
+smu_tile,power_mw,9.68029
+smu_tile,setup_slack_ns,0.0347
+smu_tile,synth_cells,25324
+smu_tile,timed_endpoints,16682
+smu_tile,wire_length_um,193088

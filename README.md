@@ -14,8 +14,10 @@ are in `doc/`. The run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. Both levels are placed at 943 ps. Clock trees,
-routing, GDS and the sign-off runs are the next work. The RTL is not frozen.
+The design is not signed off. The tile `smu_tile` is routed and its whole
+sign-off run gives SIGNOFF PASS (`runs/signoff_smu_tile.txt`, commit bd31a99).
+The top is placed at 943 ps, and its clock tree, routing, GDS and sign-off run
+are the next work. The RTL is not frozen.
 
 Figures below are from the runs named, at commit c9cc170, as the run records in `runs/`
 say (`runs/runs.rst` is the table).
@@ -32,8 +34,9 @@ say (`runs/runs.rst` is the table).
 | Tile outline | about 3:2 at 54% | 106.92 x 72.09 um (1.48:1) at 53.4% | tile-l5-place |
 | Top outline | the plan's 430 x 200 um, SRAMs upright | 445.82 x 247.05 um (110,140 um2) | top-l5-place |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 17 of 20, tile 29 of 30 and 20 of 20 | `make function-top` |
-| Coverage | 90% of lines and branches | not run (from RTL freeze on) | |
-| Routing, DRC, LVS, IR drop, hold | sign-off | not run | |
+| Tile sign-off | SIGNOFF PASS | PASS: setup +34.7 ps, hold +8.0 ps, IR drop 0.29%, 9.68 mW, coverage and DRC passed | tile sign-off, commit bd31a99 |
+| Tile clock insertion | split from the tile's tree | 158.9 to 178.4 ps at SS, 19.5 ps skew | tile-l5-route |
+| Top routing, DRC, LVS, IR drop, hold | sign-off | not run yet | |
 
 The SRAM models of the kit are abstract and characterized at the typical corner
 only, so every timing figure through an SRAM is an estimate.
@@ -44,14 +47,18 @@ Closed: the specification and model, the full-size RTL at five lanes, the
 self-checking testbench, both levels' constraints, and the flow of both levels
 through placement with scan flops, clock gates and the Vt mix.
 
-Open: scan stitching checks by simulation, clock trees, routing, the hand-off
-views, GDS, the whole sign-off run at each level, flat timing, the four-state
-reset simulation and coverage.
+Open: the top's clock tree, routing, GDS and sign-off run, flat timing across
+both levels, the insertion and skew script, and the hand-off views of the top.
+
+Our own checks beside `signoff`: `make reset-sim` (the four-state reset
+simulation of the RTL) and `make scan-sim` (a shift through every scan chain of
+both levels' placed netlists) both pass, and each was seen to fail on a broken
+copy (run record: testbench and mutants at five lanes).
 
 Known weaknesses, each in its run record:
 
-- Four mutants survive (three in the top's control logic, one in the tile) and
-  are not yet answered by a test or an argument in full.
+- Three mutants survive that no test at the ports can see (two in the top, one
+  in the tile); the run record on the testbench gives the argument for each.
 - At L = 3, which the RTL allows but we do not build, one-step waves come every
   137 cycles rather than 128.
 - The top's own logic placed at 31,558 cells against the 15,000 of the
