@@ -163,3 +163,7 @@ FORCE:
 
 # THE TOP LEVEL
 -include tools/top.mk
+
+# OWN SIMULATIONS IN CI
+# Last, since the scan shift reads the placed netlists of both levels.
+ci: reset-sim scan-sim

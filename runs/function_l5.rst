@@ -110,4 +110,4 @@ inversions from the netlist. On the placed netlists of commit c9cc170 it printed
 flops) and ``SCAN SHIFT PASS: 19 chains, 2602 shift cycles`` for the top. A
 tile netlist with one flop skipped on chain 0 failed with 129 mismatches, and a
 top netlist with the scan input of ``u_apb.ctrl[0]`` tied low with 1,279.
-Neither simulation is yet part of ``make ci``.
+Both now run at the end of ``make ci``.

@@ -75,7 +75,11 @@ in this order:
   netlist against the RTL, the layout check `scripts/check_layout.py` and
   `signoff run --early` on the placed tile;
 - the top's flow through placement with the tile's views, the layout check and
-  `signoff run --early` on the placed top.
+  `signoff run --early` on the placed top;
+- the four-state reset simulation and the scan shift simulation.
+
+`make final-tile` takes the tile on to GDS, and its views for the top then come
+from the routed tile.
 
 Other targets: `make place-tile`, `make views-tile`, `make place-top` and
 `make pictures`. Each stage writes its database under `build/` and reruns only
