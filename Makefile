@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 .PHONY: all ci function-top function-tile synth-tile floorplan-tile place-tile eq-tile check-tile early-tile \
-    cts-tile route-tile final-tile views-tile pictures \
+    cts-tile route-tile final-tile views-tile handoff-tile pictures \
     clean-tile FORCE
 
 BUILD := build
@@ -138,6 +138,20 @@ $(TILE)/smu_tile_tt.lib: export VIEW_CORNER = tt
 $(TILE)/smu_tile_tt.lib: $(TILE)/views.sum
 	$(call layout_stage,flow/tile/views.tcl,$(TILE),views_tt)
 views-tile: $(TILE_VIEWS)
+
+# TILE HAND-OFF
+# The views of the routed tile under one folder: abstract, timing views, netlist,
+# parasitics, constraints, pin order and GDS.
+TILE_HANDOFF := $(BUILD)/handoff/smu_tile
+handoff-tile: TILE_VIEW_STAGE = final
+handoff-tile: $(TILE_VIEWS) $(TILE)/final.gds
+	@mkdir -p $(TILE_HANDOFF)
+	cp $(TILE_VIEWS) $(TILE_HANDOFF)/
+	cp $(TILE)/final.gds $(TILE_HANDOFF)/smu_tile.gds
+	cp $(TILE)/final.v $(TILE_HANDOFF)/smu_tile.v
+	cp $(TILE)/final.spef $(TILE_HANDOFF)/smu_tile.spef
+	cp $(TILE)/final.sdc $(TILE_HANDOFF)/smu_tile.sdc
+	python3 scripts/pin_order.py $(TILE)/final.def --out $(TILE_HANDOFF)/smu_tile_pins.csv
 
 # PICTURES
 pictures: runs/smu_tile_placed.png
