@@ -181,3 +181,39 @@ FORCE:
 # OWN SIMULATIONS IN CI
 # Last, since the scan shift reads the placed netlists of both levels.
 ci: reset-sim scan-sim
+
+# FLAT TIMING AND CLOCK FIGURES
+# Both levels at once, the tiles from their own netlist and parasitics, in OpenSTA.
+# One corner and mode a session. Every session runs, and the target fails after
+# the last one when any of them failed.
+.PHONY: flat-timing clock-figures
+FLAT_OUT ?= $(BUILD)/flat
+STA_THREADS ?= 3
+FLAT_UNANNOTATED_LIMIT ?= 10
+CLOCK_INSERTION_LIMIT ?= 595
+CLOCK_SKEW_LIMIT ?= 100
+FLAT_SESSIONS := ss_func ss_shift ff_func ff_shift
+flat_session = FLAT_BUILD=$(abspath $(BUILD)) FLAT_OUT=$(abspath $(FLAT_OUT)) FLAT_CORNER=$(1) FLAT_MODE=$(2) \
+    FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+    CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) sta -no_splash -threads $(STA_THREADS) -exit $(3) > $(FLAT_OUT)/$(4).log 2>&1
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@failed=""; \
+	for session in $(FLAT_SESSIONS); do \
+	    rm -f $(FLAT_OUT)/flat_timing_$$session.txt; \
+	    $(call flat_session,$${session%_*},$${session#*_},scripts/flat_timing.tcl,flat_timing_$$session) \
+	        || failed="$$failed $$session"; \
+	    grep -h "^figure:\|^flat:\|^flat timing:\|^Error" $(FLAT_OUT)/flat_timing_$$session.log; \
+	done; \
+	for session in $(FLAT_SESSIONS); do \
+	    cat $(FLAT_OUT)/flat_timing_$$session.txt 2> /dev/null; \
+	done > $(FLAT_OUT)/flat_timing.txt; \
+	test -z "$$failed" || { echo "flat timing failed in:$$failed"; false; }
+
+clock-figures:
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_OUT)/clock_figures.txt
+	@$(call flat_session,ss,func,scripts/clock_figures.tcl,clock_figures) \
+	    || { grep -h "^figure:\|^flat:\|^clock figures:\|^Error" $(FLAT_OUT)/clock_figures.log; false; }
+	@grep -h "^figure:\|^flat:" $(FLAT_OUT)/clock_figures.log
