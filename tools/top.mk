@@ -1,4 +1,4 @@
-.PHONY: synth-top floorplan-top place-top check-top early-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top check-top early-top clean-top
 
 TOP := $(BUILD)/smu_top
 
@@ -65,6 +65,42 @@ $(TOP)/3_place.sum: $(TOP)/3_1_global.odb $(TOP_LAYOUT_VIEWS) flow/top/place.tcl
 $(TOP)/3_place.odb $(TOP)/3_place.def $(TOP)/3_place.v &: $(TOP)/3_place.sum
 	$(call layout_stage,flow/top/place.tcl,$(TOP),3_place)
 place-top: $(TOP)/3_place.def
+
+# TOP VIEWS FROM THE TREE ON
+# The tree and the routing time hold at the fast corner too. The tile's timing views
+# must be those of its own tree, whose insertion the top's tree balances.
+TOP_TILE_LIB_FAST ?= $(BUILD)/smu_tile/smu_tile_ff.lib
+TOP_TILE_GDS ?= $(BUILD)/smu_tile/final.gds
+TOP_LATE_VIEWS := $(TOP_LAYOUT_VIEWS) $(TOP_TILE_LIB_FAST)
+TOP_LATE_FLOW := $(TOP_FLOW) flow/top/clock.tcl flow/top/checks.tcl flow/common/checks.tcl flow/common/reports.tcl
+$(TOP)/%: export TILE_LIB_FAST = $(abspath $(TOP_TILE_LIB_FAST))
+
+# TOP CLOCK TREE
+$(TOP)/4_cts.sum: $(TOP)/3_place.odb $(TOP_LATE_VIEWS) flow/top/cts.tcl $(TOP_LATE_FLOW) FORCE
+	$(content_sum)
+$(TOP)/4_cts.odb: $(TOP)/4_cts.sum
+	$(call layout_stage,flow/top/cts.tcl,$(TOP),4_cts)
+cts-top: $(TOP)/4_cts.odb
+
+# TOP ROUTING
+$(TOP)/5_route.sum: $(TOP)/4_cts.odb $(TOP_LATE_VIEWS) flow/top/route.tcl $(TOP_LATE_FLOW) FORCE
+	$(content_sum)
+$(TOP)/5_route.odb: $(TOP)/5_route.sum
+	$(call layout_stage,flow/top/route.tcl,$(TOP),5_route)
+route-top: $(TOP)/5_route.odb
+
+# TOP FILL, PARASITICS AND GDS
+$(TOP)/final.sum: $(TOP)/5_route.odb $(TOP_LATE_VIEWS) flow/top/final.tcl $(TOP_LATE_FLOW) FORCE
+	$(content_sum)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.sum
+	$(call layout_stage,flow/top/final.tcl,$(TOP),final)
+
+$(TOP)/final_gds.sum: $(TOP)/final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/top/gds.py FORCE
+	$(content_sum)
+$(TOP)/final.gds: $(TOP)/final_gds.sum
+	$(PYTHON_EXE) flow/top/gds.py --def $(TOP)/final.def --top smu_top --tile-lef $(TOP_TILE_LEF) \
+	    --tile-gds $(TOP_TILE_GDS) --out $@ > $(TOP)/final_gds.log 2>&1 || (tail -20 $(TOP)/final_gds.log; false)
+final-top: $(TOP)/final.gds
 
 # TOP CHECKS
 TOP_CHECK_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
