@@ -97,7 +97,8 @@ for {set tile 0} {$tile < 8} {incr tile} {
 # groups. Inside a group only a routing channel separates them, and the group's logic
 # column lies on the side of its pins. The low halves of the two activation banks,
 # which meet in one read mux, stand nearest the centre. The result SRAMs stack into
-# one column.
+# one column, apart by a gap that lets the router reach the pin at the upper one's
+# lower edge.
 set centre_left [expr {$centre_x - $centre_column / 2}]
 set centre_right [expr {$centre_x + $centre_column / 2}]
 set west_columns [list u_act_sram_0 $sram_channel u_act_sram_1 $logic_column u_wgt_sram_1 $sram_channel u_wgt_sram_0 0]
@@ -114,7 +115,7 @@ foreach {name gap} $east_columns {
     if {$name eq "u_res_sram"} {
         place_macro -macro_name [[find_macro u_res_sram_0] getName] -location [list $x $sram_y] -orientation R0 -exact
         place_macro -macro_name [[find_macro u_res_sram_1] getName] \
-            -location [list $x [expr {$sram_y + $short_height}]] -orientation R0 -exact
+            -location [list $x [expr {$sram_y + $short_height + $sram_stack_gap}]] -orientation R0 -exact
     } else {
         place_macro -macro_name [[find_macro $name] getName] -location [list $x $sram_y] -orientation R0 -exact
     }

@@ -7,6 +7,7 @@ set band_gap 6.48                       ;# tile row to SRAM row: halo, feeder ba
 set centre_column 60.48                 ;# scanner and scheduler, and room for the band traffic
 set logic_column 19.44                  ;# in front of an SRAM group's pins, rows of 15 um between halos
 set sram_channel 4.32                   ;# routing channel between the SRAMs of a group, no rows
+set sram_stack_gap 0.432                ;# between the two stacked result SRAMs
 set macro_halo_x 2.16
 set macro_halo_y 1.08
 set row_min_width 14.0                  ;# shorter row pieces beside a macro get no tap
@@ -46,3 +47,26 @@ set scan_band_height 5.4
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.7
+
+# CLOCK TREE
+set clock_wire_layer M5                 ;# the tree's estimate, as its long wires run on M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 25
+set tile_insertion_least 50             ;# a tile view with less carries no tree
+set setup_margin 10
+set hold_margin 10
+set test_mode_buffer BUFx4_ASAP7_75t_L
+set test_mode_step 60.0                 ;# um between the buffers of test_mode
+set repair_slew_margin 30               ;# percent of each slew limit kept in hand
+
+# ROUTING
+# Global routing leaves room on the lower layers, which the cells' pins crowd. M7
+# is the only layer over the tiles.
+set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.1}
+set route_hold_margin 15                ;# extraction takes up to 10 ps of hold from the global routes' figure
+
+# FILL AND PARASITICS
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set m8_resistance 8.4e-3                ;# kohm/um, the extraction rules' values, which the platform omits
+set m9_resistance 8.9e-3

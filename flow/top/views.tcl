@@ -24,3 +24,18 @@ proc read_slow_views {} {
     read_liberty $::env(TILE_LIB_SLOW)
 }
 
+# The slow and fast corners of the tree and the routing. The SRAMs have one
+# typical view, which serves both.
+proc read_corner_views {} {
+    global slow_libs fast_libs platform_dir sram_masters
+    define_corners ss ff
+    foreach corner {ss ff} libs [list $slow_libs $fast_libs] tile [list $::env(TILE_LIB_SLOW) $::env(TILE_LIB_FAST)] {
+        foreach lib $libs {
+            read_liberty -corner $corner $lib
+        }
+        foreach sram $sram_masters {
+            read_liberty -corner $corner $platform_dir/lib/NLDM/$sram.lib
+        }
+        read_liberty -corner $corner $tile
+    }
+}

@@ -1,0 +1,62 @@
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/top/settings.tcl
+source flow/top/views.tcl
+source flow/top/checks.tcl
+set results $::env(RESULTS_DIR)
+
+# CORNERS
+read_corner_views
+read_db $results/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/smu_top_func.sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $results/5_route.congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+# The design repair stays at placement. On global routes it buffers nearly every
+# net over the tiles for sharper edges, which no limit asks for: 22,000 buffers
+# at this top, and the routing overflowed.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_figures $results/5_route.global.txt
+report_corner_slacks $results/5_route.global.txt
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules and the library no diode, so the
+# check stands in for a repair.
+set antennas [check_antennas -report_file $results/5_route.antenna.rpt]
+if {$antennas > 0} {
+    error "$antennas antenna violations after global routing"
+}
+
+# DETAILED ROUTE
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $results/5_route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+set markers [count_route_markers $results/5_route.drc.rpt]
+if {$markers > 0} {
+    error "$markers routing violations remain, see $results/5_route.drc.rpt"
+}
+write_db $results/5_route.odb
+
+# ROUTED TIMING
+# The extraction comes after the database is written, because it drops the
+# router's patches.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_figures $results/5_route.figures.txt
+report_corner_slacks $results/5_route.figures.txt
