@@ -25,9 +25,10 @@ set_false_path -hold -from [get_ports rst_n]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Compute reset, under the bound above
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# Compute reset, under the bound above. It comes from no register of the clock tree,
+# so it is taken at the clock pin's edge, as the bound does.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 
 # Activation and weight streams
 set_input_delay {*}$outside -max 520 [get_ports {act_* wgt_*} -filter "direction == input"]

@@ -43,4 +43,8 @@ set_output_delay {*}$outside -min 0 $pclk_out
 # it clears. Both resets stay inactive while the chains shift and those outputs are not
 # observed then, so these pin to pin paths carry no shift cycle.
 set_false_path -from [get_ports rst_n] -to [get_ports {act_tready wgt_tready cmd_ready res_tvalid}]
+# rst_n stays high through the shift, so its release into the synchronizer's own
+# clears is no shift event. Their removal check is left to functional mode, which
+# drops it too because the second stage resolves a late release.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_rst_sync_clk.stage_1_n*/RESETN u_rst_sync_clk.stage_2_n*/RESETN}]
 set_false_path -from [get_ports presetn] -to [get_ports pready]

@@ -50,9 +50,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are swapped to scan flops after the floorplan and stitched after a first global placement"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are word aligned, so paddr[1:0] is ignored, and the slave starts an access on psel alone and ends it with pready, as the interface specification says"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "CTRL, the only writable register, has three bits; the other bits of a write are ignored"
+
 # SUPPLY POINTS
-# The macro is fed on its M9 straps at the points of a 50 um lattice that the grid
-# stage writes to 2_2_supply_points.txt, one strap a line.
+# The macro is fed on its M9 straps at the points of a 50 um lattice. The lists are
+# copied from 2_2_supply_points.txt, which the grid stage writes, and must be copied
+# again when the grid changes.
 [power]
 sources.VDD = [
     ["M9", 23.910, 25.000], ["M9", 23.910, 75.000], ["M9", 23.910, 125.000], ["M9", 23.910, 175.000], ["M9", 23.910, 225.000],
@@ -76,3 +88,33 @@ sources.VSS = [
     ["M9", 380.160, 25.000], ["M9", 380.160, 75.000], ["M9", 380.160, 125.000], ["M9", 380.160, 175.000], ["M9", 380.160, 225.000],
     ["M9", 430.160, 25.000], ["M9", 430.160, 75.000], ["M9", 430.160, 125.000], ["M9", 430.160, 175.000], ["M9", 430.160, 225.000],
 ]
+
+# CLOCK-DOMAIN CROSSINGS
+# The specification, section Clock-domain crossings, gives each scheme.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ctrl", "u_apb.req", "u_csr.ack", "u_csr.busy_reset"]
+reason = "CTRL's bits, the register-read request and its acknowledge, and the compute-reset flag each pass two flops of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.index"]
+to = ["u_csr.hold"]
+reason = "the register index stands still while the request is out, and the clk side loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.hold"]
+to = ["u_apb.prdata"]
+reason = "the read value stands still until the acknowledge, and the pclk side loads it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync_clk.stage_1_n", "u_rst_sync_clk.stage_2_n"]
+reason = "rst_n is asynchronous and is released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the synchronizer asserts the compute reset at once through its clear, as the specification requires for the ready outputs (review finding E3); the synchronous resets that it feeds stay asserted for at least two clk edges, so a register that goes metastable at the first edge is cleared at the next, and the release is synchronized"
