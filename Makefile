@@ -217,3 +217,18 @@ clock-figures:
 	@$(call flat_session,ss,func,scripts/clock_figures.tcl,clock_figures) \
 	    || { grep -h "^figure:\|^flat:\|^clock figures:\|^Error" $(FLAT_OUT)/clock_figures.log; false; }
 	@grep -h "^figure:\|^flat:" $(FLAT_OUT)/clock_figures.log
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, then our own
+# checks. Each step runs even when an earlier one fails, and the target fails at
+# the end if any did.
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) final-tile views-tile final-top || failed="$$failed layout"; \
+	signoff run signoff/smu_tile.toml || failed="$$failed smu_tile"; \
+	signoff run signoff/smu_top.toml || failed="$$failed smu_top"; \
+	for step in check-tile check-top flat-timing clock-figures reset-sim scan-sim handoff-tile; do \
+	    $(MAKE) $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: failed in:$$failed"; false; }
