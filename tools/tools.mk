@@ -37,7 +37,8 @@ endef
 # the tool, and on a constraint that names nothing.
 define layout_stage
 	@mkdir -p $(2)
-	RESULTS_DIR=$(2) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) \
+	RESULTS_DIR=$(2) ROUTER_HOOKS=$(abspath tools/router_hooks.tcl) \
+	$(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit $(1) \
 	    > $(2)/$(3).log 2>&1 || (tail -20 $(2)/$(3).log; false)
 	@if grep -E "\[WARNING STA-[0-9]+\] .*(not found|does nothing)" $(2)/$(3).log; then \
 	    echo "$(3): a constraint names nothing"; false; fi
