@@ -1,3 +1,9 @@
+# ROUTER CHECKS
+# The make rules name the file that defines the router's own checks and extraction.
+if {[info exists ::env(ROUTER_HOOKS)]} {
+    source $::env(ROUTER_HOOKS)
+}
+
 # KIT VIEWS
 set platform_dir $::env(PLATFORM_DIR)
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -25,7 +25,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_supplies {VDD VSS}
-if {[detailed_route -check_only] > 0} {
+if {[count_route_violations] > 0} {
     error "the fillers left routing violations"
 }
 

@@ -49,11 +49,11 @@ if {$antennas > 0} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $results/5_route.drc.rpt
-set markers [detailed_route -check_only]
+set markers [count_route_violations]
 if {$markers > 0} {
     error "$markers routing violations remain"
 }
-if {[check_wiring] > 0} {
+if {[count_wiring_faults] > 0} {
     error "the wiring has opens"
 }
 write_db $results/5_route.odb
@@ -61,6 +61,6 @@ write_db $results/5_route.odb
 # ROUTED TIMING
 # The extraction comes after the database is written, because it drops the
 # router's patches.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_figures $results/5_route.figures.txt
 report_corner_slacks $results/5_route.figures.txt

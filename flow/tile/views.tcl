@@ -24,7 +24,7 @@ if {$stage in {4_cts 5_route final}} {
     set_propagated_clock [all_clocks]
 }
 if {$stage in {5_route final}} {
-    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_for_timing $platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
