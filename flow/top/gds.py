@@ -1,5 +1,3 @@
-"""Streams the routed top to GDS with the kit's cells and the hardened tile in place of their abstracts."""
-
 import argparse
 import os
 import sys
@@ -22,8 +20,11 @@ def read_routed_design(def_file, platform, tile_lef):
         [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
         + [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in FLAVOURS]
         + [os.path.join(platform, "lef", f"{sram}.lef") for sram in SRAMS]
-        + [tile_lef]
+        + [os.path.abspath(tile_lef)]
     )
+    for lef in lefdef.lef_files:
+        if not os.path.isfile(lef):
+            sys.exit(f"no LEF {lef}")
     lefdef.macro_resolution_mode = 1
     lefdef.produce_placement_blockages = False
     lefdef.produce_regions = False
@@ -33,7 +34,7 @@ def read_routed_design(def_file, platform, tile_lef):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="The routed top as GDS, with the kit's cells and the tile's layout")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--tile-lef", required=True)
