@@ -72,9 +72,10 @@ recorded yet.
      - serious
      - The reset is ORed into each functional clock-gate enable at both
        levels.
-     - Four-state reset simulation (no unknown accumulator or control output),
-       and testbench run ``reset_compute``, which resets mid-wave and checks the
-       next wave
+     - Four-state reset simulation ``make reset-sim`` (no unknown accumulator
+       or control output, and bit-exact waves from a reset out of an unknown
+       state), and testbench run ``reset_compute``, which resets mid-wave and
+       checks the next wave
    * - E2
      - With ``rst_n`` held low, an APB status read waits for an acknowledge
        that the reset keeps clear, and a reset just after the acknowledge lets
@@ -175,7 +176,8 @@ recorded yet.
      - The top's drop analysis takes each tile's power from the tile's
        sign-off run, the sign-off command's default for a hardened block, on
        top of the SRAMs' fixed figures.
-     - First top sign-off run, IR check
+     - The top's sign-off runs count each tile with the 9.68 mW of the tile's
+       own sign-off run in the power and IR checks
    * - S5
      - The compute-reset flag changed APB responses asynchronously to
        ``pclk``.

@@ -159,3 +159,27 @@ Routing and sign-off
      - 7,708
      - 29,716
      - signoff_smu_tile.txt
+   * - top-l5-route
+     - acbe88d
+     - top
+     - GDS
+     - +40.8
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0 (router)
+     - 110,140
+     - 39,461
+     - The top's clock tree, routing and first sign-off runs
+   * - top sign-off, third run
+     - 4eb8721
+     - top
+     - SIGNOFF FAIL (ir, drc, electrical)
+     - +49.9
+     - 0
+     - +5.96
+     - 0
+     - 2,118 (grid)
+     - 110,140
+     - 39,445
+     - signoff_smu_top.txt

@@ -15,40 +15,49 @@ are in `doc/`. The run records are in `runs/`.
 ## Status
 
 The design is not signed off. The tile `smu_tile` is routed and its whole
-sign-off run gives SIGNOFF PASS (`runs/signoff_smu_tile.txt`, commit bd31a99).
-The top is placed at 943 ps, and its clock tree, routing, GDS and sign-off run
-are the next work. The RTL is not frozen.
+sign-off run gives SIGNOFF PASS (`runs/signoff_smu_tile.txt`). The top
+`smu_top` is routed to GDS at 943 ps, and its whole sign-off run fails on the
+items listed in `signoff/pending` (`runs/signoff_smu_top.txt`). The RTL is not
+frozen.
 
-Figures below are from the runs named, at commit c9cc170, as the run records in `runs/`
-say (`runs/runs.rst` is the table).
+Figures below are from the runs named, as the run records in `runs/` say
+(`runs/runs.rst` is the table).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock, placed at SS with 5% OCV and 28 ps uncertainty | 943 ps, within 5% before the first full pass | tile WNS +50.2 ps, top +28.6 ps | tile-l5-place, top-l5-place |
+| Clock at SS with 5% OCV and 28 ps uncertainty | 943 ps | routed, signed off: tile setup +34.7 ps, hold +8.0 ps; top setup +49.9 ps, hold +5.96 ps | tile and top sign-off runs |
+| Placed timing before the first full pass | within 5% of 943 ps | tile WNS +50.2 ps, top +28.6 ps | tile-l5-place, top-l5-place |
 | Dense step time x L / 128 | at most 1.01 | 1.001 (25.62 cycles at L = 5) | testbench run `workload` |
 | Half-zero step | recorded | 16.00 cycles | testbench run `workload` |
 | Weight-loading dense step | 32 cycles | 32.00 cycles | testbench run `loading` |
 | Lanes a tile | 3 to 6, nearest 28,000 cells | 5 (25,324 cells synthesized, 26,775 placed) | lane trial |
-| Placed cells, whole macro | about 239,000 | 245,758 (8 x 26,775 + 31,558) | tile-l5-place, top-l5-place |
-| SLVT share | at most 32% of cells | tile 11.6%, top 8.8% | tile-l5-place, top-l5-place |
-| Tile outline | about 3:2 at 54% | 106.92 x 72.09 um (1.48:1) at 53.4% | tile-l5-place |
+| Placed cells, whole macro | about 239,000 | 245,758 placed (8 x 26,775 + 31,558), 277,189 routed (8 x 29,716 + 39,461) | placement and routing runs |
+| SLVT share | at most 32% of cells | tile 8.2%, top 10.3% (routed) | tile-l5-route, top-l5-route |
+| Insertion delay, clk pin to every flop and SRAM | at most 595 ps | 328.4 to 403.2 ps over 30,877 sinks | `make clock-figures` |
+| Skew over the same sinks | 100 ps | 74.8 ps | `make clock-figures` |
+| Flat timing, both levels with parasitics | no negative slack | functional mode: setup +28.5 ps, hold +6.6 ps at SS and +4.1 ps at FF; shift mode cannot time paths out of the tiles (listed) | `make flat-timing` |
+| Tile outline | about 3:2 at 54% | 106.92 x 72.09 um (1.48:1), 53.4% placed, 57.3% routed | tile-l5-place, tile-l5-route |
 | Top outline | the plan's 430 x 200 um, SRAMs upright | 445.82 x 247.05 um (110,140 um2) | top-l5-place |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 17 of 20, tile 29 of 30 and 20 of 20 | `make function-top` |
-| Tile sign-off | SIGNOFF PASS | PASS: setup +34.7 ps, hold +8.0 ps, IR drop 0.29%, 9.68 mW, coverage and DRC passed | tile sign-off, commit bd31a99 |
-| Tile clock insertion | split from the tile's tree | 158.9 to 178.4 ps at SS, 19.5 ps skew | tile-l5-route |
-| Top routing, DRC, LVS, IR drop, hold | sign-off | not run yet | |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.7% and 97.9% | sign-off runs |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20, tile 29 of 30 and 20 of 20 | sign-off runs |
+| Tile power and IR drop | IR at most 1% | 9.68 mW, 0.29% | tile sign-off |
+| Top IR drop | at most 2% | 2.64% VDD, 2.89% VSS (listed) | top sign-off |
 
 The SRAM models of the kit are abstract and characterized at the typical corner
-only, so every timing figure through an SRAM is an estimate.
+only, so every timing, power and IR figure through an SRAM is an estimate.
 
 ## Closed and open
 
 Closed: the specification and model, the full-size RTL at five lanes, the
-self-checking testbench, both levels' constraints, and the flow of both levels
-through placement with scan flops, clock gates and the Vt mix.
+self-checking testbench, both levels' constraints, the flow of both levels to
+GDS, the tile's sign-off, and the tile's hand-off views (`make handoff-tile`).
 
-Open: the top's clock tree, routing, GDS and sign-off run, flat timing across
-both levels, the insertion and skew script, and the hand-off views of the top.
+Open: the top's sign-off misses in `signoff/pending` (the power grid's via
+arrays and IR drop, slew on the scan-enable nets, buffers at the ports), our own
+checks' misses listed there too, the top's hand-off views, and RTL freeze.
+`make signoff` rebuilds both levels to GDS and runs `signoff` and our own
+checks. Its steps were run one by one for the figures above, not yet as one run
+from a clean checkout.
 
 Our own checks beside `signoff`: `make reset-sim` (the four-state reset
 simulation of the RTL) and `make scan-sim` (a shift through every scan chain of
@@ -62,7 +71,8 @@ Known weaknesses, each in its run record:
 - At L = 3, which the RTL allows but we do not build, one-step waves come every
   137 cycles rather than 128.
 - The top's own logic placed at 31,558 cells against the 15,000 of the
-  estimate, 8,770 of them buffers.
+  estimate, 8,770 of them buffers, and routed at 39,461 with its hold buffers
+  (most at the SRAM inputs, whose model asks about 50 ps of hold).
 
 ## Building and testing
 
