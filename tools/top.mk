@@ -117,6 +117,13 @@ runs/smu_top_placed.png: $(TOP)/3_place.def $(TOP_TILE_LEF) flow/top/picture.tcl
 	TILE_LEF=$(abspath $(TOP_TILE_LEF)) $(OPENROAD) -no_splash -gui -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
 	@test -s $@
 
+pictures: runs/smu_top_routed.png
+runs/smu_top_routed.png: $(TOP)/final.def $(TOP_TILE_LEF) flow/top/picture.tcl
+	@mkdir -p $(dir $@)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1400 \
+	TILE_LEF=$(abspath $(TOP_TILE_LEF)) $(OPENROAD) -no_splash -gui -exit flow/top/picture.tcl > $(TOP)/picture_routed.log 2>&1
+	@test -s $@
+
 clean-top:
 	rm -rf $(TOP)
 
