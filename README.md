@@ -7,7 +7,7 @@ result over up to 16 steps. The macro holds eight copies of the hardened tile
 `smu_tile` (five dot-product lanes each) and the top level `smu_top` with the
 scanner, the scheduler, the stream and APB interfaces and eight SRAMs.
 
-![Top level after placement](runs/smu_top_placed.png)
+![Top level after routing](runs/smu_top_routed.png)
 
 The specification, the interface, the design review and the integration notes
 are in `doc/`. The run records are in `runs/`.
