@@ -178,10 +178,13 @@ Power
 =====
 
 The macro has one supply (VDD) and one ground (VSS). Its supply pins are the M9
-straps, 1.6 um wide on a 12.5 um pitch. Inside the macro the static IR drop is
-at most 3% per rail, with the supply taken as ideal at feed points on a 50 um
-pitch along the M9 straps. The drop in the compute unit's grid down to those
-points adds to this and must be budgeted by the integrator.
+straps, 1.76 um wide, with a VDD and a VSS strap every 6 um. Inside the macro the
+static IR drop is at most 3% per rail. The analysis takes the macro as fed by
+bumps with 16 um landing pads, each rail's bumps on a 50 um square lattice and
+the VSS lattice 25 um east of the VDD one. Each pad joins the M9 straps of its
+rail below it, and the supply is taken as ideal at the pads. The compute unit
+must feed the macro at least this densely. The drop in its own grid down to
+the pads adds to the macro's and must be budgeted by the integrator.
 
 .. list-table::
    :header-rows: 1

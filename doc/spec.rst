@@ -646,7 +646,23 @@ supply pins. The spine has M1 and M2 rails and M5 straps. The top's own straps
 are on M8 and M9, and M6 and M7 carry only the vias between them and down to
 the tiles' M6 straps. An upright SRAM has its supply stripes on M4 running east
 to west, so the spine's vertical M5 straps pick them up. The M9 straps are the
-macro's supply pins, and the top is fed from them at points on a 50 um pitch.
+macro's supply pins.
+
+The M8 and M9 straps are 1.76 um wide, just below the width from which the kit
+asks for two cuts a via, and each rail has one every 6 um, the densest pitch that
+keeps the 1 um spacing of wide metal. M6 and M7 allow no landing wider than
+0.64 um across their direction, so a stack from the spine's M5 straps has five
+rows of cuts and a stack down to a tile's M6 strap two columns of bar cuts.
+
+The macro is fed by bumps with 16 um landing pads, each rail's on a 50 um lattice,
+VSS 25 um east of VDD. A pad joins the two or three M9 straps of its rail below
+it, and the drop analysis takes the supply at three points along each of them.
+M9 has 0.4 ohm a square in the analysis, so a single point on one strap per bump
+would overstate the drop near it. In a trial with OpenROAD's solver on the top
+routed with the earlier grid, the cell powers of its sign-off run and 1.96 um
+straps on a 6 um pitch, the worst drop was 1.7% with one point a bump and 1.0%
+with the pads. The record of the top's grid and sign-off gives the figures of
+the design as built.
 
 Static IR drop is at most 3% per rail for the macro. The drops of the two levels
 add, so we share the limit as follows.

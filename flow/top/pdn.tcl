@@ -25,13 +25,16 @@ add_pdn_stripe -grid top_grid -layer M9 -width $top_strap_width -pitch $top_stra
     -offset $top_strap_offset
 add_pdn_connect -grid top_grid -layers {M1 M2}
 add_pdn_connect -grid top_grid -layers {M2 M5}
-add_pdn_connect -grid top_grid -layers {M5 M8} -cut_pitch $stack_via_cut_pitch
+# M6 and M7 allow no landing wider than 0.64 um across their direction, so the
+# stacks from M5 and down to the tiles' M6 straps are cut to a few rows or columns.
+add_pdn_connect -grid top_grid -layers {M5 M8} -cut_pitch $stack_via_cut_pitch -max_rows $stack_via_rows
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch $top_via_cut_pitch
 
 # TILES
 # The tiles' M6 straps meet the M9 straps through stacked vias.
 define_pdn_grid -name tile_grid -macro -cells smu_tile -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid tile_grid -layers {M6 M9} -cut_pitch $stack_via_cut_pitch
+add_pdn_connect -grid tile_grid -layers {M6 M9} -cut_pitch $bar_via_cut_pitch \
+    -max_columns $tile_via_columns
 
 # SRAMS
 # The SRAMs' M4 supply stripes run east to west under the spine's M5 straps.
@@ -44,42 +47,42 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # SUPPLY POINTS
-# The macro is fed on its M9 straps at points of a square lattice. Each net takes the
-# straps nearest the lattice's columns, and the points are written out for the IR
-# drop analysis.
+# The macro is fed by bumps on a square lattice, and each bump's landing pad joins
+# the M9 straps of its net below it. A strap under a pad gets a point at each end
+# of the pad and one in the middle. The points are written out for the IR drop
+# analysis.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
+set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set die_height [expr {double([[$block getDieArea] dy]) / $dbu}]
+set reach [expr {($bump_pad - $top_strap_width) / 2}]
 set points [open $results/2_2_supply_points.txt w]
-foreach net_name {VDD VSS} {
+foreach net_name {VDD VSS} first_x [list [expr {$bump_pitch / 2}] $bump_pitch] {
     set straps {}
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$die dy] / 2} {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [[$block getDieArea] dy] / 2} {
                 lappend straps [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
             }
         }
     }
-    set chosen {}
-    for {set x [expr {$supply_point_pitch / 2}]} {$x < double([$die dx]) / $dbu} {set x [expr {$x + $supply_point_pitch}]} {
-        set nearest ""
-        foreach strap $straps {
-            if {$nearest eq "" || abs($strap - $x) < abs($nearest - $x)} {
-                set nearest $strap
+    set count 0
+    for {set bump_x $first_x} {$bump_x + $bump_pad / 2 < $die_width} {set bump_x [expr {$bump_x + $bump_pitch}]} {
+        for {set bump_y [expr {$bump_pitch / 2}]} {$bump_y + $bump_pad / 2 < $die_height} {set bump_y [expr {$bump_y + $bump_pitch}]} {
+            foreach x [lsort -real $straps] {
+                if {abs($x - $bump_x) <= $reach} {
+                    foreach y [list [expr {$bump_y - $reach}] $bump_y [expr {$bump_y + $reach}]] {
+                        puts $points [format "%s M9 %.3f %.3f" $net_name $x $y]
+                        incr count
+                    }
+                }
             }
         }
-        if {$nearest ni $chosen} {
-            lappend chosen $nearest
-        }
     }
-    set count 0
-    foreach x $chosen {
-        for {set y [expr {$supply_point_pitch / 2}]} {$y < double([$die dy]) / $dbu} {set y [expr {$y + $supply_point_pitch}]} {
-            puts $points [format "%s M9 %.3f %.3f" $net_name $x $y]
-            incr count
-        }
+    if {$count == 0} {
+        error "no M9 strap of $net_name lies under a bump"
     }
-    puts "supply points: $net_name $count on [llength $chosen] straps"
+    puts "supply points: $net_name $count"
 }
 close $points
 

@@ -29,12 +29,16 @@ set m5_strap_width 0.12
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m5_strap_offset 0.3
-set top_strap_width 1.6                 ;# M8 and M9
-set top_strap_pitch 12.5
+set top_strap_width 1.76                ;# M8 and M9, below the 1.805 um that needs two cuts a via
+set top_strap_pitch 6.0                 ;# densest pitch with the 1 um spacing of wide straps
 set top_strap_offset 3.0
-set stack_via_cut_pitch 0.114           ;# wider than pdngen's own, for the V6 to V8 spacing rules
+set stack_via_cut_pitch 0.114           ;# wider than pdngen's own, for the V5 to V8 spacing rules
+set bar_via_cut_pitch {0.34 0.114}      ;# V6 bar cuts over the tiles' M6 straps
+set stack_via_rows 5                    ;# M6 landing of the spine's stacks within 0.64 um
+set tile_via_columns 2                  ;# M7 landing of the tiles' stacks within 0.64 um
 set top_via_cut_pitch 0.114
-set supply_point_pitch 50.0             ;# feed points on the M9 straps
+set bump_pitch 50.0                     ;# each rail's bumps; VSS half a pitch east of VDD
+set bump_pad 16.0                       ;# landing pad of a bump over the M9 straps
 
 # SCAN
 set tile_chains 16
