@@ -80,9 +80,39 @@ insert_buffer -buffer_cell $test_mode_buffer -net [get_nets test_mode]
 
 # SLEW MARGIN
 # Routed, a branch of the scan enable came out 30% over the slew limit that its
-# estimate had met. The design repair runs again, with a margin.
+# estimate had met. The design repair runs again, with a margin, and with the scan
+# enable released from case analysis as in placement.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin
+set_case_analysis 0 [get_ports scan_en]
+
+# The timing repairs below and in routing see the scan enable as a constant, and
+# took its buffers out again or sized them down (a BUFx2 came to drive 58 pins).
+# Its tree is held as built here.
+set block [ord::get_db_block]
+set tree_nets [list [[$block findBTerm scan_en] getNet]]
+set held_nets {}
+set held_buffers {}
+while {[llength $tree_nets] > 0} {
+    set net [lindex $tree_nets 0]
+    set tree_nets [lrange $tree_nets 1 end]
+    lappend held_nets [$net getName]
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend held_buffers [$inst getName]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend tree_nets [$output getNet]
+                }
+            }
+        }
+    }
+}
+set_dont_touch [get_nets $held_nets]
+set_dont_touch [get_cells $held_buffers]
+puts "scan enable: [llength $held_buffers] buffers and [llength $held_nets] nets held"
 
 # REPAIR
 estimate_parasitics -placement
