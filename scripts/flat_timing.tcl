@@ -1,5 +1,23 @@
 source scripts/flat_session.tcl
 
+# CLOCK GATES IN SHIFT
+# OpenSTA passes no clock edge through a clock gate whose test enable is held high,
+# which leaves every gated register untimed in shift mode. There the scan enable is
+# held at the scan flops' own enable pins instead, and the clock gates' test enables
+# stay free, so that the clock passes them as it does with the enable high.
+if {$mode eq "shift"} {
+    set flop_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] \
+        -filter "lib_pin_name == SE"]
+    set gate_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] \
+        -filter "lib_pin_name == SE"]
+    if {[llength $flop_enables] == 0 || [llength $gate_enables] == 0} {
+        error "shift mode: [llength $flop_enables] scan flop and [llength $gate_enables] clock gate enables found"
+    }
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 $flop_enables
+    puts "flat: scan enable held at [llength $flop_enables] scan flops, [llength $gate_enables] clock gates left free"
+}
+
 # Slack of the worst path among those that the options select, in ps, or "none"
 # where no path is timed, which fails the run below.
 proc worst_slack {args} {
