@@ -178,6 +178,38 @@ FORCE:
 # THE TOP LEVEL
 -include tools/top.mk
 
+# TOP HAND-OFF
+# The macro's views under one folder, as the tile's, next to the tile's own. Each
+# corner's timing view is written in a session of its own.
+TOP_HANDOFF := $(BUILD)/handoff/smu_top
+TOP_VIEWS := $(TOP)/smu_top.lef $(TOP)/smu_top_ss.lib $(TOP)/smu_top_ff.lib
+$(TOP)/abstract.sum: $(TOP)/final.odb flow/top/abstract.tcl flow/top/views.tcl flow/common/platform.tcl FORCE
+	$(content_sum)
+$(TOP)/smu_top.lef $(TOP)/smu_top_ss.lib: export VIEW_CORNER = ss
+$(TOP)/smu_top.lef $(TOP)/smu_top_ss.lib &: $(TOP)/abstract.sum
+	$(call layout_stage,flow/top/abstract.tcl,$(TOP),abstract_ss)
+$(TOP)/smu_top_ff.lib: export VIEW_CORNER = ff
+$(TOP)/smu_top_ff.lib: $(TOP)/abstract.sum
+	$(call layout_stage,flow/top/abstract.tcl,$(TOP),abstract_ff)
+handoff-top: handoff-tile $(TOP_VIEWS) $(TOP)/final.gds
+	@mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_VIEWS) $(TOP_HANDOFF)/
+	cp $(TOP)/final.gds $(TOP_HANDOFF)/smu_top.gds
+	cp $(TOP)/final.v $(TOP_HANDOFF)/smu_top.v
+	cp $(TOP)/final.spef $(TOP_HANDOFF)/smu_top.spef
+	cp $(TOP)/final.sdc $(TOP_HANDOFF)/smu_top.sdc
+	python3 scripts/pin_order.py $(TOP)/final.def --out $(TOP_HANDOFF)/smu_top_pins.csv
+
+# SUPPLY POINTS
+# The top's sign-off configuration carries the feed points that its grid stage
+# writes. make supply-points copies them in, and the sign-off stops while they
+# differ.
+.PHONY: supply-points check-supply-points
+supply-points: $(TOP)/2_2_grid.odb
+	python3 scripts/supply_points.py $(TOP)/2_2_supply_points.txt signoff/smu_top.toml --write
+check-supply-points: $(TOP)/2_2_grid.odb
+	python3 scripts/supply_points.py $(TOP)/2_2_supply_points.txt signoff/smu_top.toml
+
 # OWN SIMULATIONS IN CI
 # Last, since the scan shift reads the placed netlists of both levels.
 ci: reset-sim scan-sim
@@ -227,8 +259,8 @@ signoff:
 	@failed=""; \
 	$(MAKE) final-tile views-tile final-top || failed="$$failed layout"; \
 	signoff run signoff/smu_tile.toml || failed="$$failed smu_tile"; \
-	signoff run signoff/smu_top.toml || failed="$$failed smu_top"; \
-	for step in check-tile check-top flat-timing clock-figures reset-sim scan-sim handoff-tile; do \
+	{ $(MAKE) check-supply-points && signoff run signoff/smu_top.toml; } || failed="$$failed smu_top"; \
+	for step in check-tile check-top flat-timing clock-figures reset-sim scan-sim handoff-top; do \
 	    $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed in:$$failed"; false; }
