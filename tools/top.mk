@@ -95,11 +95,15 @@ $(TOP)/final.sum: $(TOP)/5_route.odb $(TOP_LATE_VIEWS) flow/top/final.tcl $(TOP_
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.sum
 	$(call layout_stage,flow/top/final.tcl,$(TOP),final)
 
-$(TOP)/final_gds.sum: $(TOP)/final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/top/gds.py FORCE
+# The kit ships its SRAMs without a layout, as its own flow does.
+TOP_SRAMS := fakeram_256x128 fakeram_256x64
+$(TOP)/final_gds.sum: $(TOP)/final.def $(TOP_TILE_LEF) $(TOP_TILE_GDS) flow/common/gds.py FORCE
 	$(content_sum)
 $(TOP)/final.gds: $(TOP)/final_gds.sum
-	$(PYTHON_EXE) flow/top/gds.py --def $(TOP)/final.def --top smu_top --tile-lef $(TOP_TILE_LEF) \
-	    --tile-gds $(TOP_TILE_GDS) --out $@ > $(TOP)/final_gds.log 2>&1 || (tail -20 $(TOP)/final_gds.log; false)
+	$(PYTHON_EXE) flow/common/gds.py --def $(TOP)/final.def --top smu_top --out $@ \
+	    $(foreach sram,$(TOP_SRAMS),--macro-lef $(PLATFORM_DIR)/lef/$(sram).lef --no-layout $(sram)) \
+	    --macro-lef $(TOP_TILE_LEF) --block smu_tile=$(TOP_TILE_GDS) \
+	    > $(TOP)/final_gds.log 2>&1 || (tail -20 $(TOP)/final_gds.log; false)
 final-top: $(TOP)/final.gds
 
 # TOP CHECKS
