@@ -23,18 +23,18 @@ smu_top,bench_half_step_cycles,16
 smu_top,bench_lanes,5
 smu_top,bench_load_step_cycles,32
 smu_top,bench_store_wave_cycles,128
-smu_top,cell_area_um2,5254.22
+smu_top,cell_area_um2,5520.18
 smu_top,core_area_um2,42556.6
 smu_top,dense_step_ratio,1.00078
 smu_top,die_area_um2,110141
 smu_top,excepted_endpoints,4415
 smu_top,exceptions,13
 smu_top,half_step_ratio,1.25
-smu_top,hold_slack_ns,0.005955
+smu_top,hold_slack_ns,0.009294
 smu_top,max_delays_ns,0.943
 smu_top,period_ns,0.943
 smu_top,power_mw,148.533
-smu_top,setup_slack_ns,0.049891
+smu_top,setup_slack_ns,0.039894
 smu_top,synth_cells,22797
 smu_top,timed_endpoints,25415
-smu_top,wire_length_um,738267
+smu_top,wire_length_um,737958
