@@ -9,7 +9,7 @@ set results $::env(RESULTS_DIR)
 
 # CORNERS
 read_corner_views
-read_db $results/5_route.odb
+read_db $results/5_1_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/smu_top_func.sdc
 set_propagated_clock [all_clocks]
