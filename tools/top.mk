@@ -89,8 +89,15 @@ $(TOP)/5_route.odb: $(TOP)/5_route.sum
 	$(call layout_stage,flow/top/route.tcl,$(TOP),5_route)
 route-top: $(TOP)/5_route.odb
 
+# TOP ECO ON THE ROUTED DATABASE
+$(TOP)/5_1_eco.sum: $(TOP)/5_route.odb $(TOP_LATE_VIEWS) flow/top/eco.tcl $(TOP_LATE_FLOW) FORCE
+	$(content_sum)
+$(TOP)/5_1_eco.odb: $(TOP)/5_1_eco.sum
+	$(call layout_stage,flow/top/eco.tcl,$(TOP),5_1_eco)
+eco-top: $(TOP)/5_1_eco.odb
+
 # TOP FILL, PARASITICS AND GDS
-$(TOP)/final.sum: $(TOP)/5_route.odb $(TOP_LATE_VIEWS) flow/top/final.tcl $(TOP_LATE_FLOW) FORCE
+$(TOP)/final.sum: $(TOP)/5_1_eco.odb $(TOP_LATE_VIEWS) flow/top/final.tcl $(TOP_LATE_FLOW) FORCE
 	$(content_sum)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v &: $(TOP)/final.sum
 	$(call layout_stage,flow/top/final.tcl,$(TOP),final)
