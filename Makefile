@@ -159,12 +159,13 @@ runs/smu_tile_placed.png: $(TILE)/3_place.def flow/common/picture.tcl
 	$(call picture,$<,$@,1200)
 
 # FUNCTION
-# The locked limits, the design lists, the testbench on the RTL and the mutants, at
-# each level. The tile's bench is the top's, with the tile taken at one instance.
+# The locked limits, the design lists, the testbench on the RTL, the mutants and,
+# since RTL freeze, coverage, at each level. The tile's bench is the top's, with
+# the tile taken at one instance.
 function-top:
-	signoff run signoff/smu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/top_function
+	signoff run signoff/smu_top.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/top_function
 function-tile:
-	signoff run signoff/smu_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/tile_function
+	signoff run signoff/smu_tile.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/tile_function
 
 # CONTINUOUS INTEGRATION
 ci: TILE_VIEW_STAGE = 3_place

@@ -830,8 +830,8 @@ make up the rest.
 
 The tiles fill 56% of the die and the SRAMs 9%. The spine row is as long as
 four tiles but holds only 117 um of SRAM and the logic columns in front of them,
-so its ends are mostly empty. Narrower tiles would shorten it, and we leave that
-for the outline review before RTL freeze.
+so its ends are mostly empty. Narrower tiles would shorten it. The outline was
+kept as it is at RTL freeze.
 
 The macro is placed 144 times on the die, so each square micron here is paid 144
 times.
@@ -865,6 +865,15 @@ Assertions in the RTL
    * - Loader
      - Each write of a bank's new step lands after the last weight read of its
        old step
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 4916ef2, the last change to ``rtl/``. Both levels
+were built from it to GDS and signed off as the run records say. Any later RTL
+change needs a reason from a report, a review finding or a failing test, named
+in its commit. From the freeze on, CI also runs the coverage check at both
+levels.
 
 Status of the figures
 =====================
