@@ -89,7 +89,7 @@ review before RTL freeze. Pins lie on three edges in the R0 orientation.
 
 The north and south pins are on M7 and the west pins on M4, and ``clk`` is on
 M5 at the centre of the south edge. Exact pin positions come with the pin order
-and the LEF (to be measured).
+(``smu_top_pins.csv``) and the LEF, which ``make handoff-top`` writes.
 
 The macro uses all routing layers. Signals run on M1 to M7, and M8 and M9 carry
 the power straps, so no wire of the compute unit may cross the macro.
@@ -128,13 +128,14 @@ the macro ``pclk`` has a small separate tree.
    * - Figure
      - Value
    * - ``clk`` insertion at SS, pin to registers
-     - to be measured (limit 595 ps)
+     - 334.6 to 391.0 ps with the late derate (limit 595 ps), flat over both
+       levels (``make clock-figures``)
    * - ``clk`` insertion at FF
-     - to be measured
+     - 218.8 to 266.4 ps with the late derate (the flow's final report)
    * - ``clk`` skew over all registers and SRAMs
-     - to be measured (limit 100 ps)
-   * - ``pclk`` insertion at SS and FF
-     - to be measured
+     - 56.4 ps at SS (limit 100 ps)
+   * - ``pclk`` insertion at SS
+     - 103.3 to 105.4 ps
 
 Reset
 =====
@@ -155,7 +156,8 @@ pins act directly.
 
 The macro has 19 scan chains. The kit's scan flops have only an inverting
 output, so a chain may invert the data it shifts, and each chain's inversion is
-listed with its length.
+listed with its length. The figures come from the scan shift simulation of the
+placed netlists (``make scan-sim``).
 
 .. list-table::
    :header-rows: 1
@@ -164,15 +166,21 @@ listed with its length.
    * - Chains
      - Length
      - Inversion
-   * - 0 to 15 (tile t, chains 2t and 2t+1)
-     - to be measured
-     - to be measured
-   * - 16, 17 (top, ``clk``)
-     - to be measured
-     - to be measured
+   * - 0 to 15, even (tile t, chain 2t)
+     - 1,635
+     - inverting
+   * - 1 to 15, odd (tile t, chain 2t+1)
+     - 1,636
+     - not inverting
+   * - 16 (top, ``clk``)
+     - 2,345
+     - inverting
+   * - 17 (top, ``clk``)
+     - 2,346
+     - not inverting
    * - 18 (top, ``pclk``)
-     - to be measured
-     - to be measured
+     - 47
+     - inverting
 
 Power
 =====
@@ -197,15 +205,17 @@ the pads adds to the macro's and must be budgeted by the integrator.
    * - Two 256 x 64 SRAMs
      - 5 mW, the figure the IR analysis takes
    * - Eight tiles
-     - to be measured
-   * - Top logic and clock tree
-     - to be measured
-   * - Leakage
-     - to be measured
+     - 77.4 mW (9.68 mW each, the tile's sign-off on its workload at TT)
+   * - Whole macro
+     - 148.7 mW on the workload at TT, tiles and SRAMs included
+   * - Leakage of the top's own cells at TT
+     - 1.16 mW
    * - M9 strap positions
-     - to be measured
+     - Every 6 um, VDD centred at x = 8.16 to 440.16 um (73 straps) and VSS
+       at x = 5.16 to 443.16 um (74 straps), each 1.76 um wide and running
+       from y = 2.151 to 244.899 um
    * - Worst static drop on VDD and VSS
-     - to be measured (limit 3%)
+     - top 1.52% and 1.85%, tile 0.29% (limit 3% for the two together)
 
 Placing 144 copies
 ==================

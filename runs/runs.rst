@@ -182,4 +182,40 @@ Routing and sign-off
      - 2,118 (grid)
      - 110,140
      - 39,445
-     - signoff_smu_top.txt
+     - The top's clock tree, routing and first sign-off runs
+   * - top sign-off, fourth run
+     - 6f6afab with the port buffers of 9ca9145, not yet its held scan-enable tree
+     - top
+     - SIGNOFF FAIL (electrical)
+     - +36.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 110,140
+     - 44,390
+     - Top: grid, port buffers, scan enable and the sign-off from a clean checkout
+   * - first make signoff from a clean checkout
+     - 92fa8b1
+     - both
+     - tile SIGNOFF PASS, top SIGNOFF FAIL (slew on one net)
+     - +39.9
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 110,140
+     - 42,562
+     - Top: grid, port buffers, scan enable and the sign-off from a clean checkout
+   * - make signoff from a clean checkout
+     - 8974ae3
+     - both
+     - SIGNOFF PASS at both levels
+     - tile +34.7, top +39.9
+     - 0
+     - tile +8.0, top +9.3
+     - 0
+     - 0
+     - 110,140
+     - 42,562
+     - Top: grid, port buffers, scan enable and the sign-off from a clean checkout; signoff_smu_tile.txt, signoff_smu_top.txt

@@ -14,34 +14,35 @@ are in `doc/`. The run records are in `runs/`.
 
 ## Status
 
-The design is not signed off. The tile `smu_tile` is routed and its whole
-sign-off run gives SIGNOFF PASS (`runs/signoff_smu_tile.txt`). The top
-`smu_top` is routed to GDS at 943 ps, and its whole sign-off run fails on the
-items listed in `signoff/pending` (`runs/signoff_smu_top.txt`). The RTL is not
-frozen.
+The design is signed off. One run of `make signoff` from a clean checkout at
+commit 8974ae3 rebuilt both levels to GDS and gave SIGNOFF PASS for `smu_tile`
+and for `smu_top` (`runs/signoff_smu_tile.txt`, `runs/signoff_smu_top.txt`),
+and our own checks in the same run passed. `signoff/pending` is empty. The RTL
+is frozen at commit 4916ef2, and later RTL changes need a reason from a report,
+a review finding or a failing test.
 
 Figures below are from the runs named, as the run records in `runs/` say
 (`runs/runs.rst` is the table).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock at SS with 5% OCV and 28 ps uncertainty | 943 ps | routed, signed off: tile setup +34.7 ps, hold +8.0 ps; top setup +49.9 ps, hold +5.96 ps | tile and top sign-off runs |
+| Clock at SS with 5% OCV and 28 ps uncertainty | 943 ps | signed off: tile setup +34.7 ps, hold +8.0 ps; top setup +39.9 ps, hold +9.3 ps (worst over SS, TT and FF) | `make signoff` at 8974ae3 |
 | Placed timing before the first full pass | within 5% of 943 ps | tile WNS +50.2 ps, top +28.6 ps | tile-l5-place, top-l5-place |
 | Dense step time x L / 128 | at most 1.01 | 1.001 (25.62 cycles at L = 5) | testbench run `workload` |
 | Half-zero step | recorded | 16.00 cycles | testbench run `workload` |
 | Weight-loading dense step | 32 cycles | 32.00 cycles | testbench run `loading` |
 | Lanes a tile | 3 to 6, nearest 28,000 cells | 5 (25,324 cells synthesized, 26,775 placed) | lane trial |
-| Placed cells, whole macro | about 239,000 | 245,758 placed (8 x 26,775 + 31,558), 277,189 routed (8 x 29,716 + 39,461) | placement and routing runs |
-| SLVT share | at most 32% of cells | tile 8.2%, top 10.3% (routed) | tile-l5-route, top-l5-route |
-| Insertion delay, clk pin to every flop and SRAM | at most 595 ps | 328.4 to 403.2 ps over 30,877 sinks | `make clock-figures` |
-| Skew over the same sinks | 100 ps | 74.8 ps | `make clock-figures` |
-| Flat timing, both levels with parasitics | no negative slack | functional mode: setup +28.5 ps, hold +6.6 ps at SS and +4.1 ps at FF; shift mode cannot time paths out of the tiles (listed) | `make flat-timing` |
+| Placed cells, whole macro | about 239,000 | 246,562 placed (8 x 26,775 + 32,362), 280,290 routed (8 x 29,716 + 42,562) | `make signoff` at 8974ae3 |
+| SLVT share | at most 32% of cells | tile 8.2%, top 6.0% (routed) | `make signoff` at 8974ae3 |
+| Insertion delay, clk pin to every flop and SRAM | at most 595 ps | 334.6 to 391.0 ps at SS (late) over 30,877 sinks | `make clock-figures` in `make signoff` |
+| Skew over the same sinks | 100 ps | 56.4 ps | `make clock-figures` in `make signoff` |
+| Flat timing, both levels with parasitics | no negative slack | both modes: setup +28.5 ps, hold +21.6 ps at SS; hold +8.4 ps at FF; paths out of the tiles timed in shift mode too | `make flat-timing` in `make signoff` |
 | Tile outline | about 3:2 at 54% | 106.92 x 72.09 um (1.48:1), 53.4% placed, 57.3% routed | tile-l5-place, tile-l5-route |
 | Top outline | the plan's 430 x 200 um, SRAMs upright | 445.82 x 247.05 um (110,140 um2) | top-l5-place |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.7% and 97.9% | sign-off runs |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20, tile 29 of 30 and 20 of 20 | sign-off runs |
-| Tile power and IR drop | IR at most 1% | 9.68 mW, 0.29% | tile sign-off |
-| Top IR drop | at most 2% | 2.64% VDD, 2.89% VSS (listed) | top sign-off |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.7% and 97.9% | `make signoff` at 8974ae3 |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20, tile 29 of 30 and 20 of 20 | `make signoff` at 8974ae3 |
+| Tile power and IR drop | IR at most 1% | 9.68 mW, 0.29% | `make signoff` at 8974ae3 |
+| Top power and IR drop | IR at most 2% | 148.7 mW with the tiles, 1.52% VDD and 1.85% VSS, fed at 16 um bump pads on a 50 um lattice | `make signoff` at 8974ae3 |
 
 The SRAM models of the kit are abstract and characterized at the typical corner
 only, so every timing, power and IR figure through an SRAM is an estimate.
@@ -50,19 +51,16 @@ only, so every timing, power and IR figure through an SRAM is an estimate.
 
 Closed: the specification and model, the full-size RTL at five lanes, the
 self-checking testbench, both levels' constraints, the flow of both levels to
-GDS, the tile's sign-off, and the tile's hand-off views (`make handoff-tile`).
+GDS with an ECO stage on the routed top, the sign-off of both levels, and the
+hand-off views (`make handoff-top`, which also writes the tile's).
 
-Open: the top's sign-off misses in `signoff/pending` (the power grid's via
-arrays and IR drop, slew on the scan-enable nets, buffers at the ports), our own
-checks' misses listed there too, the top's hand-off views, and RTL freeze.
-`make signoff` rebuilds both levels to GDS and runs `signoff` and our own
-checks. Its steps were run one by one for the figures above, not yet as one run
-from a clean checkout.
-
-Our own checks beside `signoff`: `make reset-sim` (the four-state reset
-simulation of the RTL) and `make scan-sim` (a shift through every scan chain of
-both levels' placed netlists) both pass, and each was seen to fail on a broken
-copy (run record: testbench and mutants at five lanes).
+`make signoff` rebuilds both levels to GDS from a clean checkout, runs
+`signoff` on each and then our own checks: the layout checks of both levels,
+flat timing, the clock figures, the four-state reset simulation, the scan shift
+simulation through every chain of both levels, and the hand-off views. It took
+77 minutes on 15 cores at commit 8974ae3. Our own checks were each seen to fail
+on a broken input once (run records on the testbench and on the top's
+sign-off).
 
 Known weaknesses, each in its run record:
 
@@ -70,17 +68,22 @@ Known weaknesses, each in its run record:
   in the tile); the run record on the testbench gives the argument for each.
 - At L = 3, which the RTL allows but we do not build, one-step waves come every
   137 cycles rather than 128.
-- The top's own logic placed at 31,558 cells against the 15,000 of the
-  estimate, 8,770 of them buffers, and routed at 39,461 with its hold buffers
-  (most at the SRAM inputs, whose model asks about 50 ps of hold).
+- The top's own logic routes at 42,562 cells against the 15,000 of the
+  estimate, about 10,000 of them hold buffers (most at the SRAM inputs, whose
+  model asks about 50 ps of hold), so the macro has 280,290 routed cells
+  against the requirements' 239,000.
+- The IR figures assume the compute unit feeds the macro at 16 um bump pads on
+  a 50 um lattice for each rail (integration notes, section Power).
+- The sign-off's DRC runs on 225 of the top's 1,125 windows.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean clone. It runs,
 in this order:
 
-- `signoff run` on both levels with `--only lock,design,bench,mutants` (the
-  locked limits, the design lists, the testbench on the RTL, and the mutants);
+- `signoff run` on both levels with `--only lock,design,bench,mutants,coverage`
+  (the locked limits, the design lists, the testbench on the RTL, the mutants
+  and coverage);
 - the tile's flow through placement, the equivalence check of the placed
   netlist against the RTL, the layout check `scripts/check_layout.py` and
   `signoff run --early` on the placed tile;
@@ -91,8 +94,10 @@ in this order:
 `make final-tile` takes the tile on to GDS, and its views for the top then come
 from the routed tile.
 
-Other targets: `make place-tile`, `make views-tile`, `make place-top` and
-`make pictures`. Each stage writes its database under `build/` and reruns only
+Other targets: `make place-tile`, `make views-tile`, `make place-top`,
+`make final-top` (through the ECO stage to GDS), `make handoff-top`,
+`make supply-points` (copies the grid's feed points into the top's sign-off
+configuration), `make flat-timing`, `make clock-figures` and `make pictures`. Each stage writes its database under `build/` and reruns only
 when the content of its inputs changes.
 
 The project needs:
