@@ -22,3 +22,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline from RTL freeze: the signed-off cell area of 4,166 um2 at 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 7715.0

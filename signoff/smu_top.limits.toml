@@ -85,3 +85,9 @@ max = 1.01
 [[goal]]
 figure = "half_step_ratio"
 value = "bench_half_step_cycles * bench_lanes / 64"
+
+# Outline from RTL freeze: four tiles a row with their channels, and the spine of
+# upright SRAMs, 445.82 x 247.05 um.
+[[goal]]
+figure = "die_area_um2"
+max = 110150.0
