@@ -5,10 +5,6 @@ proc extract_for_timing {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
 
-proc count_route_violations {} {
-    return [detailed_route -check_only]
-}
-
 proc count_wiring_faults {} {
     return [check_wiring]
 }

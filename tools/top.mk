@@ -17,7 +17,8 @@ TOP_TILE_ONLY := $(filter-out rtl/smu_pkg.sv rtl/smu_clock_gate.sv,$(call json_f
 TOP_RTL := $(filter-out $(TOP_TILE_ONLY),$(TOP_ALL_RTL))
 TOP_BOXES :=
 TOP_SYNTH_LIBS := $(SLOW_LIBS) $(TOP_SRAM_LIBS) $(TOP_TILE_LIB)
-TOP_SDC := constraints/smu_top_func.sdc constraints/smu_top_shift.sdc constraints/smu_top_common.sdc
+TOP_SDC := constraints/smu_top_flow.sdc constraints/smu_top_func.sdc constraints/smu_top_shift.sdc \
+    constraints/smu_top_common.sdc
 TOP_FLOW := flow/top/settings.tcl flow/top/views.tcl flow/common/platform.tcl $(TOP_SDC)
 TOP_LAYOUT_VIEWS := $(TOP_TILE_LEF) $(TOP_TILE_LIB)
 
@@ -52,6 +53,17 @@ $(TOP)/2_3_scan.sum: $(TOP)/2_2_grid.odb flow/top/scan.tcl flow/common/scan.tcl 
 $(TOP)/2_3_scan.odb: $(TOP)/2_3_scan.sum
 	$(call layout_stage,flow/top/scan.tcl,$(TOP),2_3_scan)
 floorplan-top: $(TOP)/2_3_scan.odb
+
+# TOP IR ESTIMATE
+# OpenROAD's solver on the grid stage's database, a design-time estimate outside
+# the flow and the sign-off
+.PHONY: ir-estimate-top
+$(TOP)/2_2_ir_estimate.sum: $(TOP)/2_2_grid.odb $(TOP_LAYOUT_VIEWS) flow/top/ir_estimate.tcl $(TOP_FLOW) FORCE
+	$(content_sum)
+$(TOP)/2_2_ir_estimate.txt: $(TOP)/2_2_ir_estimate.sum
+	$(call layout_stage,flow/top/ir_estimate.tcl,$(TOP),2_2_ir_estimate)
+ir-estimate-top: $(TOP)/2_2_ir_estimate.txt
+	@sed 's/^/figure: /' $<
 
 # TOP PLACEMENT
 $(TOP)/3_1_global.sum: $(TOP)/2_3_scan.odb $(TOP_LAYOUT_VIEWS) flow/top/global_place.tcl flow/top/scan_chains.tcl \
