@@ -31,3 +31,25 @@ proc check_supplies {nets {legal 1}} {
         }
     }
 }
+
+# The markers in a report of the router's checker, which writes the report even
+# when it is clean, so a missing one stops the stage.
+proc count_route_markers {report} {
+    if {![file exists $report]} {
+        error "the router's checker wrote no report $report"
+    }
+    set channel [open $report]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $markers
+}
+
+# Detailed routing on the signal layers, stopped by any marker that it leaves
+proc route_details {report layers} {
+    lassign [split $layers -] bottom top
+    detailed_route -output_drc $report -bottom_routing_layer $bottom -top_routing_layer $top
+    set markers [count_route_markers $report]
+    if {$markers > 0} {
+        error "$markers routing violations remain, see $report"
+    }
+}

@@ -31,3 +31,18 @@ set typical_libs [string map {_SS_ _TT_} $slow_libs]
 # CELLS KEPT OUT
 # The small sizes stay out as in the kit's own flow, to keep pins routable.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* DFFLQx4_* DHLx* DLLx* ICG*}
+
+# HOLD REPAIR
+# The kit's delay cells stay out with the other small cells, and serve hold repair
+# alone, where one gives the delay of two to three BUFx2 in less area. The repair
+# pads only the ends under the margin. By default it pads those that meet the
+# margin as well, which came to three or four cells for each end it repaired.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {margin setup_kept} {
+    global hold_delay_cells
+    set cells [get_lib_cells [lmap cell $hold_delay_cells {string cat */ $cell}]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_kept -hold_missed_only
+    set_dont_use $cells
+}

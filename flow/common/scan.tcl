@@ -138,3 +138,183 @@ proc stitch_scan_chains {ports flops band_height} {
     global_connect
     return $total
 }
+
+# The flop whose QN drives a net, through buffers and inverter pairs that repair
+# put on the link, or "" for a port or other driver
+proc scan_source {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$driver getMTerm] getName] eq "QN"} {
+            if {$inverted} {
+                error "scan: [$inst getName] reaches a scan input inverted"
+            }
+            return $inst
+        }
+        if {![regexp {^(BUF|HB|INV)} $master kind]} {
+            return ""
+        }
+        if {$kind eq "INV"} {
+            set inverted [expr {!$inverted}]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+proc leaf_net_name {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        error "scan: [$inst getName] has no clock"
+    }
+    return [$net getName]
+}
+
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+# CHAINS IN CLOCK ORDER
+# Chains stitched by location before the tree cross from one leaf of the tree to the
+# next at random, and each such link is a hold path with the skew between two leaves
+# on it, as the shift paths have no logic. Once the tree stands, each chain is
+# stitched again through the same flops: leaf by leaf in the order the chain met
+# them, and by nearest neighbour within a leaf. Chain lengths, ends and inversions
+# stay as they were.
+proc stitch_chains_by_leaf {} {
+    set block [ord::get_db_block]
+    set next [dict create]
+    set heads {}
+    set flops 0
+    foreach inst [scan_flops] {
+        incr flops
+        set net [[$inst findITerm SI] getNet]
+        if {$net eq "NULL"} {
+            error "scan: [$inst getName] is on no chain"
+        }
+        set source [scan_source $net]
+        if {$source eq ""} {
+            lappend heads $inst
+        } elseif {[dict exists $next $source]} {
+            error "scan: [$source getName] feeds two scan inputs"
+        } else {
+            dict set next $source $inst
+        }
+    }
+
+    set ends [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match scan_out_buffer_* [$inst getName]]} {
+            set tail [scan_source [[$inst findITerm A] getNet]]
+            if {$tail ne ""} {
+                dict set ends $tail [$inst findITerm A]
+            }
+        }
+    }
+
+    set visited 0
+    set before 0
+    set after 0
+    foreach head $heads {
+        set chain [list $head]
+        while {[dict exists $next [lindex $chain end]]} {
+            lappend chain [dict get $next [lindex $chain end]]
+        }
+        set tail [lindex $chain end]
+        if {![dict exists $ends $tail]} {
+            error "scan: the chain from [$head getName] reaches no scan output"
+        }
+        incr visited [llength $chain]
+
+        # Leaves in the order of the chain's first visit
+        set leaves {}
+        set members [dict create]
+        foreach inst $chain {
+            set leaf [leaf_net_name $inst]
+            if {![dict exists $members $leaf]} {
+                lappend leaves $leaf
+            }
+            dict lappend members $leaf $inst
+        }
+        set order {}
+        set previous $head
+        foreach leaf $leaves {
+            set left [dict get $members $leaf]
+            while {[llength $left]} {
+                set best 0
+                set best_distance [distance $previous [lindex $left 0]]
+                for {set index 1} {$index < [llength $left]} {incr index} {
+                    set gap [distance $previous [lindex $left $index]]
+                    if {$gap < $best_distance} {
+                        set best $index
+                        set best_distance $gap
+                    }
+                }
+                set previous [lindex $left $best]
+                lappend order $previous
+                set left [lreplace $left $best $best]
+            }
+        }
+        if {[string match *stage_1* [[lindex $order end] getName]]} {
+            set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
+        }
+
+        foreach list [list $chain $order] name {before after} {
+            for {set index 1} {$index < [llength $list]} {incr index} {
+                if {[leaf_net_name [lindex $list $index]] eq [leaf_net_name [lindex $list [expr {$index - 1}]]]} {
+                    incr $name
+                }
+            }
+        }
+
+        # Rewiring
+        set head_net [[$head findITerm SI] getNet]
+        set end_pin [dict get $ends $tail]
+        foreach inst $chain {
+            [$inst findITerm SI] disconnect
+        }
+        $end_pin disconnect
+        set source $head_net
+        foreach inst $order {
+            [$inst findITerm SI] connect $source
+            set source [[$inst findITerm QN] getNet]
+        }
+        $end_pin connect $source
+    }
+    if {$visited != $flops} {
+        error "scan: $visited of $flops scan flops lie on chains from a scan input"
+    }
+
+    # Buffers and inverters left without a load
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [llength [$output getBTerms]] == 0 && [llength [$output getITerms]] == 1} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr removed
+                set found 1
+            }
+        }
+    }
+    puts "scan: $flops flops restitched, links within a leaf $before before and $after after, $removed idle buffers and inverters removed"
+    return $after
+}

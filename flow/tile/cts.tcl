@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/common/scan.tcl
 source flow/tile/settings.tcl
 set results $::env(RESULTS_DIR)
 
@@ -27,6 +28,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_
 set_propagated_clock [all_clocks]
 report_cts -out_file $results/4_cts.tree.txt
 
+# SCAN CHAINS BY LEAF
+stitch_chains_by_leaf
+
 # PORT BUDGETS AFTER THE TREE
 # The constraints are read again so that the port delays count from the mean
 # arrival at the registers.
@@ -37,7 +41,7 @@ set_propagated_clock [all_clocks]
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin $hold_setup_kept
 detailed_placement
 check_placement
 estimate_parasitics -placement

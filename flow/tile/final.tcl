@@ -25,8 +25,10 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_supplies {VDD VSS}
-if {[count_route_violations] > 0} {
-    error "the fillers left routing violations"
+drt::check_drc -output_file $results/final.drc.rpt
+set markers [count_route_markers $results/final.drc.rpt]
+if {$markers > 0} {
+    error "$markers routing violations after the fill, see $results/final.drc.rpt"
 }
 
 write_db $results/final.odb

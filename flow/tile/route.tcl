@@ -30,7 +30,7 @@ global_route -congestion_report_file $results/5_route.congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $route_hold_margin $hold_setup_kept
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -48,11 +48,7 @@ if {$antennas > 0} {
 }
 
 # DETAILED ROUTE
-detailed_route -output_drc $results/5_route.drc.rpt
-set markers [count_route_violations]
-if {$markers > 0} {
-    error "$markers routing violations remain"
-}
+route_details $results/5_route.drc.rpt $signal_layers
 if {[count_wiring_faults] > 0} {
     error "the wiring has opens"
 }

@@ -44,7 +44,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 25
 set setup_margin 10
+set hold_setup_kept 60                  ;# hold repair takes no path's setup slack below this
 set hold_margin 10                      ;# flat timing at the top reads hold inside the tile a few ps worse
+set route_hold_margin 15                 ;# the tree stage's 10, and the 4.6 ps that extraction took at worst from an end's global-route hold
 
 # ROUTING
 # Global routing leaves room on the lower layers, which the cells' pins crowd.

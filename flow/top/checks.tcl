@@ -25,15 +25,3 @@ proc check_top_constraints {report} {
     }
     puts "check: ports that drive nothing are left out of $report"
 }
-
-# The markers in a report of the router's checker, which writes the report even
-# when it is clean, so a missing one stops the stage.
-proc count_route_markers {report} {
-    if {![file exists $report]} {
-        error "the router's checker wrote no report $report"
-    }
-    set channel [open $report]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-    return $markers
-}

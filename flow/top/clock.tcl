@@ -31,11 +31,13 @@ proc detach_sram_clocks {} {
 # with the flops in front of its pins. An SRAM clock pin loads a leaf net as much
 # as twenty flops and would slow their edges. Only the buffers under the SRAMs'
 # own clock net are followed: a leaf behind a clock gate would stop the SRAM's
-# clock.
-proc attach_sram_clocks {pins} {
+# clock. An SRAM that matches a pattern of leads is fed that many levels further
+# up the tree, and so is clocked that many buffer stages early.
+proc attach_sram_clocks {pins leads} {
     set block [ord::get_db_block]
     set root [$block findNet [lindex $pins 0 1]]
     set nets [list $root]
+    set parents [dict create]
     set leaves {}
     for {set index 0} {$index < [llength $nets]} {incr index} {
         set net [lindex $nets $index]
@@ -45,7 +47,9 @@ proc attach_sram_clocks {pins} {
             if {[$term isOutputSignal]} {
                 set driver $term
             } elseif {[regexp {^BUF} [$master getName]] && [[$term getMTerm] getName] eq "A"} {
-                lappend nets [[[$term getInst] findITerm Y] getNet]
+                set child [[[$term getInst] findITerm Y] getNet]
+                dict set parents [$child getName] $net
+                lappend nets $child
             } elseif {[[$term getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [$master getName]]} {
                 incr flops
             }
@@ -71,12 +75,25 @@ proc attach_sram_clocks {pins} {
         if {$nearest eq ""} {
             error "no leaf of the $root_name tree for [[$pin getInst] getName]"
         }
-        $pin connect [[$nearest findITerm A] getNet]
-        set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-        insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $name] \
+        set name [[$pin getInst] getName]
+        set levels 0
+        foreach {pattern lead} $leads {
+            if {[string match $pattern $name]} {
+                set levels $lead
+            }
+        }
+        set feed [[$nearest findITerm A] getNet]
+        for {set level 0} {$level < $levels} {incr level} {
+            if {![dict exists $parents [$feed getName]]} {
+                error "the $root_name tree is too shallow to clock $name $levels stages early"
+            }
+            set feed [dict get $parents [$feed getName]]
+        }
+        $pin connect $feed
+        insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $name/[[$pin getMTerm] getName]] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        puts [format "clock: %s beside a leaf buffer %.1f um from it, [[$nearest getMaster] getName]" \
-            [[$pin getInst] getName] [expr {$best / $dbu}]]
+        puts [format "clock: %s beside a leaf buffer %.1f um from it, [[$nearest getMaster] getName], %d stages early" \
+            $name [expr {$best / $dbu}] $levels]
     }
 }
 

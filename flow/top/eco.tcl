@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
+source flow/common/checks.tcl
 source flow/top/checks.tcl
 set results $::env(RESULTS_DIR)
 
@@ -8,7 +9,7 @@ set results $::env(RESULTS_DIR)
 read_corner_views
 read_db $results/5_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/smu_top_func.sdc
+read_sdc constraints/smu_top_flow.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -19,27 +20,41 @@ extract_for_timing $platform_dir/rcx_patterns.rules
 # The design repair runs on placement estimates, and a net whose routed wire came
 # out longer can miss the slew limit by a few ps. Its driver is sized up to the
 # next drive of its family, which needs no new buffer. A miss without a larger
-# drive stops the stage. The test inputs are released from case analysis, since
-# the slew limit holds on their nets too, in every mode.
-unset_case_analysis [get_ports {scan_en test_mode}]
-with_output_to_variable violators {report_check_types -max_slew -violators}
-set drivers {}
-foreach line [split $violators \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
-        continue
+# drive stops the stage.
+proc slew_drivers {} {
+    with_output_to_variable violators {report_check_types -max_slew -violators}
+    set drivers {}
+    foreach line [split $violators \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            set net [get_nets -of_objects [get_ports $name]]
+        } elseif {[get_property $pin direction] ne "output"} {
+            set net [get_nets -of_objects $pin]
+        }
+        if {$pin eq "" || [get_property $pin direction] ne "output"} {
+            set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+        }
+        if {$pin eq ""} {
+            error "eco: $name misses the slew limit on a net that no cell drives"
+        }
+        set inst [get_full_name [get_cells -of_objects $pin]]
+        if {$inst ni $drivers} {
+            lappend drivers $inst
+        }
     }
-    set pin [get_pins $name]
-    if {[get_property $pin direction] ne "output"} {
-        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    }
-    set inst [get_full_name [get_cells -of_objects $pin]]
-    if {$inst ni $drivers} {
-        lappend drivers $inst
-    }
+    return $drivers
 }
 
+# A delay cell has one weak drive. It gives way to the smallest buffer, and the
+# hold repair below puts delay back where a hold check needs it.
 proc larger_drive {master} {
     global dont_use_cells
+    if {[regexp {^HB[0-9]xp67(_ASAP7_75t_\w+)$} $master -> flavour]} {
+        return BUFx2$flavour
+    }
     if {![regexp {^(.+x)(\d+)[a-z]*(_ASAP7_75t_\w+)$} $master -> family drive flavour]} {
         return ""
     }
@@ -62,61 +77,88 @@ proc larger_drive {master} {
     return [lindex $best 1]
 }
 
-# Cells that the legalizer moves, and the sized ones, lose their wires, which the
-# router then draws anew.
-set block [ord::get_db_block]
-set places [dict create]
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
-}
+# ONE ROUND
+# Slew misses, then setup and hold on extracted wires, then the router draws the
+# wires of every cell that is new, resized or moved, and the wires are extracted
+# again. The new cells' wires are estimates until then, so a second round mends
+# what the first one's wiring moved.
+proc eco_round {round} {
+    global results signal_layers platform_dir eco_setup_margin eco_hold_margin hold_setup_kept
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    }
 
-global_route -start_incremental
-foreach inst $drivers {
-    set master [get_property [get_cells $inst] ref_name]
-    set larger [larger_drive $master]
-    if {$larger eq ""} {
-        error "eco: no larger drive than $master for $inst"
+    global_route -start_incremental
+    set drivers [slew_drivers]
+    foreach inst $drivers {
+        set master [get_property [get_cells $inst] ref_name]
+        set larger [larger_drive $master]
+        if {$larger eq ""} {
+            error "eco: no larger drive than $master for $inst"
+        }
+        replace_cell $inst $larger
+        puts "eco: $inst $master to $larger"
     }
-    replace_cell $inst $larger
-    puts "eco: $inst $master to $larger"
-}
-puts "eco: [llength $drivers] drivers sized up"
-detailed_placement
-check_placement
-set touched $drivers
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
-        lappend touched $name
-    }
-}
-set cleared 0
-foreach name [lsort -unique $touched] {
-    foreach term [[$block findInst $name] getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr cleared
+    puts "eco: round $round, [llength $drivers] drivers sized up"
+    repair_timing -setup -setup_margin $eco_setup_margin -few_cells
+    repair_hold $eco_hold_margin $hold_setup_kept
+
+    detailed_placement
+    check_placement
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+            lappend touched $inst
         }
     }
-}
-puts "eco: [llength [lsort -unique $touched]] cells sized or moved, wires of $cleared nets cleared"
-global_route -end_incremental
+    set cleared 0
+    foreach inst $touched {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr cleared
+            }
+        }
+    }
+    puts "eco: round $round, [llength $touched] cells new, sized or moved, wires of $cleared nets cleared"
+    global_route -end_incremental
+    route_details $results/5_1_eco.drc.rpt $signal_layers
 
-# DETAILED ROUTE
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $results/5_1_eco.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-set markers [count_route_markers $results/5_1_eco.drc.rpt]
-if {$markers > 0} {
-    error "$markers routing violations remain, see $results/5_1_eco.drc.rpt"
+    # The database is written before the extraction, which drops the router's
+    # patches.
+    write_db $results/5_1_eco.odb
+    extract_for_timing $platform_dir/rcx_patterns.rules
 }
-write_db $results/5_1_eco.odb
 
-# ROUTED SLEW
-extract_for_timing $platform_dir/rcx_patterns.rules
-with_output_to_variable violators {report_check_types -max_slew -violators}
-set left [regexp -all -line {\(VIOLATED\)$} $violators]
-puts "eco: $left pins over the slew limit after the ECO"
+proc worst_slack {kind} {
+    set worst 1e9
+    foreach scene [sta::scenes] {
+        set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene $scene $kind]])}]
+    }
+    return $worst
+}
+
+# ROUNDS
+eco_round 1
+if {[llength [slew_drivers]] > 0 || [worst_slack min] < $eco_hold_margin - 2 || [worst_slack max] < $eco_setup_margin - 5} {
+    eco_round 2
+}
+
+# ROUTED CHECKS
+set left [llength [slew_drivers]]
+puts "eco: $left drivers over the slew limit after the ECO"
 if {$left > 0} {
-    error "eco: slew misses remain:\n$violators"
+    error "eco: slew misses remain"
+}
+foreach scene [sta::scenes] {
+    set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    puts [format "eco: setup slack %.1f ps and hold slack %.1f ps at %s after the ECO" $setup $hold [$scene name]]
+    if {$hold < 0} {
+        error "eco: hold misses remain at [$scene name]"
+    }
 }

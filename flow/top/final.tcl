@@ -11,7 +11,7 @@ set results $::env(RESULTS_DIR)
 read_corner_views
 read_db $results/5_1_eco.odb
 set ::clock_tree_built 1
-read_sdc constraints/smu_top_func.sdc
+read_sdc constraints/smu_top_flow.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 

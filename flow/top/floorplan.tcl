@@ -8,7 +8,7 @@ read_physical_views
 read_slow_views
 read_verilog $results/1_synth.v
 link_design smu_top
-read_sdc constraints/smu_top_func.sdc
+read_sdc constraints/smu_top_flow.sdc
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]

@@ -6,7 +6,7 @@ set results $::env(RESULTS_DIR)
 
 read_db $results/2_3_scan.odb
 read_slow_views
-read_sdc constraints/smu_top_func.sdc
+read_sdc constraints/smu_top_flow.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

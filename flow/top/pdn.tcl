@@ -61,7 +61,7 @@ foreach net_name {VDD VSS} first_x [list [expr {$bump_pitch / 2}] $bump_pitch] {
     set straps {}
     foreach wire [[$block findNet $net_name] getSWires] {
         foreach box [$wire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [[$block getDieArea] dy] / 2} {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > $die_height * $dbu / 2} {
                 lappend straps [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
             }
         }

@@ -7,19 +7,15 @@ set results $::env(RESULTS_DIR)
 
 read_db $results/3_1_global.odb
 read_slow_views
-read_sdc constraints/smu_top_func.sdc
+read_sdc constraints/smu_top_flow.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PORT BUFFERS AND DESIGN REPAIR
-# Both leave a net under case analysis as it is. The scan enable is released for
-# them, so that its tree is built, and held low again for timing.
-unset_case_analysis [get_ports scan_en]
 buffer_ports
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 
 # REPAIR
 repair_timing -setup

@@ -10,7 +10,7 @@ set results $::env(RESULTS_DIR)
 read_corner_views
 read_db $results/4_cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/smu_top_func.sdc
+read_sdc constraints/smu_top_flow.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -28,7 +28,7 @@ global_route -congestion_report_file $results/5_route.congestion.rpt
 # at this top, and the routing overflowed.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $route_hold_margin
+repair_hold $route_hold_margin $hold_setup_kept
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -46,17 +46,12 @@ if {$antennas > 0} {
 }
 
 # DETAILED ROUTE
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $results/5_route.drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
-set markers [count_route_markers $results/5_route.drc.rpt]
-if {$markers > 0} {
-    error "$markers routing violations remain, see $results/5_route.drc.rpt"
-}
+route_details $results/5_route.drc.rpt $signal_layers
 write_db $results/5_route.odb
 
 # ROUTED TIMING
 # The extraction comes after the database is written, because it drops the
 # router's patches.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing $platform_dir/rcx_patterns.rules
 report_figures $results/5_route.figures.txt
 report_corner_slacks $results/5_route.figures.txt

@@ -58,17 +58,22 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 25
 set tile_insertion_least 50             ;# a tile view with less carries no tree
+# The weight and result SRAMs are clocked two stages ahead of their write flops,
+# which cuts the hold padding on their data pins. Their input paths had 166 ps and
+# more of setup slack, against 52 ps at the activation SRAMs, which stay level.
+set sram_clock_leads {u_wgt_sram_* 2 u_res_sram_* 2}
 set setup_margin 10
+set hold_setup_kept 60                  ;# hold repair takes no path's setup slack below this
 set hold_margin 10
-set test_mode_buffer BUFx4_ASAP7_75t_L
-set test_mode_step 60.0                 ;# um between the buffers of test_mode
 set repair_slew_margin 30               ;# percent of each slew limit kept in hand
 
 # ROUTING
 # Global routing leaves room on the lower layers, which the cells' pins crowd. M7
 # is the only layer over the tiles.
 set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.1}
-set route_hold_margin 15                ;# extraction takes up to 10 ps of hold from the global routes' figure
+set route_hold_margin 15                 ;# the tree stage's 10, and the 3.8 ps that extraction took from 99% of the ends
+set eco_setup_margin 50                  ;# on extracted wires, which sign-off read 8 ps lower
+set eco_hold_margin 15                   ;# on extracted wires, which sign-off read up to 5 ps lower at input ports
 
 # FILL AND PARASITICS
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
