@@ -215,6 +215,12 @@ check-supply-points: $(TOP)/2_2_grid.odb
 # Last, since the scan shift reads the placed netlists of both levels.
 ci: reset-sim scan-sim
 
+# The chains are stitched again once the clock tree stands, so sign-off shifts
+# through the routed netlists.
+.PHONY: scan-sim-routed
+scan-sim-routed:
+	$(MAKE) scan-sim SCAN_TILE_NETLIST=$(BUILD)/smu_tile/final.v SCAN_TOP_NETLIST=$(BUILD)/smu_top/final.v
+
 # FLAT TIMING AND CLOCK FIGURES
 # Both levels at once, the tiles from their own netlist and parasitics, in OpenSTA.
 # One corner and mode a session. Every session runs, and the target fails after
@@ -251,17 +257,26 @@ clock-figures:
 	    || { grep -h "^figure:\|^flat:\|^clock figures:\|^Error" $(FLAT_OUT)/clock_figures.log; false; }
 	@grep -h "^figure:\|^flat:" $(FLAT_OUT)/clock_figures.log
 
+# HOLD CELLS
+# The hold repair's cells of each routed level, by the class of the ends that they
+# delay.
+.PHONY: hold-cells
+hold-cells: $(TILE)/final.odb $(TOP)/final.odb
+	$(call layout_stage,scripts/hold_buffers.tcl,$(TILE),hold_cells)
+	$(call layout_stage,scripts/hold_buffers.tcl,$(TOP),hold_cells)
+	@grep -H total $(TILE)/final.hold_cells.txt $(TOP)/final.hold_cells.txt
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then our own
 # checks. Each step runs even when an earlier one fails, and the target fails at
-# the end if any did.
+# the end if any did. Both sign-off runs write their figures to runs/signoff.csv.
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	$(MAKE) final-tile views-tile final-top || failed="$$failed layout"; \
-	signoff run signoff/smu_tile.toml || failed="$$failed smu_tile"; \
-	{ $(MAKE) check-supply-points && signoff run signoff/smu_top.toml; } || failed="$$failed smu_top"; \
-	for step in check-tile check-top flat-timing clock-figures reset-sim scan-sim handoff-top; do \
+	signoff run signoff/smu_tile.toml --record || failed="$$failed smu_tile"; \
+	{ $(MAKE) check-supply-points && signoff run signoff/smu_top.toml --record; } || failed="$$failed smu_top"; \
+	for step in check-tile check-top flat-timing clock-figures hold-cells reset-sim scan-sim-routed handoff-top; do \
 	    $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed in:$$failed"; false; }

@@ -4,7 +4,9 @@ import copy
 import re
 import sys
 
-UTILIZATION_TOLERANCE = 4.0     # percentage points either side of the target
+# Row snapping moves the tile about 0.1 point off its target at most, and the taps and the
+# error of tile_growth take the rest of the point.
+UTILIZATION_TOLERANCE = 1.0     # percentage points either side of the target
 WHITESPACE_DENSITY = 0.25       # most cell area under a soft blockage
 ASPECT_TOLERANCE = 0.1
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
@@ -126,7 +128,7 @@ def check_utilization(checks, design, sizes, target):
     used = sum(sizes[master][0] * sizes[master][1] for master, _ in design.components.values() if master in sizes)
     percent = 100 * used / core
     checks.hold(abs(percent - target) <= UTILIZATION_TOLERANCE,
-                "utilization %.1f%% is off the target %.1f%% by more than %.0f points" % (percent, target, UTILIZATION_TOLERANCE))
+                "utilization %.1f%% is off the target %.1f%% by more than %.1f points" % (percent, target, UTILIZATION_TOLERANCE))
     return percent
 
 
