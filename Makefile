@@ -139,18 +139,28 @@ $(TILE)/smu_tile_tt.lib: $(TILE)/views.sum
 	$(call layout_stage,flow/tile/views.tcl,$(TILE),views_tt)
 views-tile: $(TILE_VIEWS)
 
+# CONSTRAINTS BY MODE
+# Each sign-off mode's constraints written out against the routed level
+%/final_func.sdc %/final_shift.sdc: export MODE_NAME = $(patsubst final_%.sdc,%,$(notdir $@))
+$(TILE)/final_func.sdc: export MODE_SDC = constraints/smu_tile_func.sdc
+$(TILE)/final_shift.sdc: export MODE_SDC = constraints/smu_tile_shift.sdc
+$(TILE)/final_func.sdc $(TILE)/final_shift.sdc: $(TILE)/%.sdc: $(TILE)/final.odb flow/common/mode_sdc.tcl \
+    constraints/smu_tile_shift.sdc $(TILE_SDC)
+	$(call layout_stage,flow/common/mode_sdc.tcl,$(TILE),mode_$*)
+
 # TILE HAND-OFF
 # The views of the routed tile under one folder: abstract, timing views, netlist,
-# parasitics, constraints, pin order and GDS.
+# parasitics, constraints of each mode, pin order and GDS.
 TILE_HANDOFF := $(BUILD)/handoff/smu_tile
 handoff-tile: TILE_VIEW_STAGE = final
-handoff-tile: $(TILE_VIEWS) $(TILE)/final.gds
-	@mkdir -p $(TILE_HANDOFF)
+handoff-tile: $(TILE_VIEWS) $(TILE)/final.gds $(TILE)/final_func.sdc $(TILE)/final_shift.sdc
+	@rm -rf $(TILE_HANDOFF) && mkdir -p $(TILE_HANDOFF)
 	cp $(TILE_VIEWS) $(TILE_HANDOFF)/
 	cp $(TILE)/final.gds $(TILE_HANDOFF)/smu_tile.gds
 	cp $(TILE)/final.v $(TILE_HANDOFF)/smu_tile.v
 	cp $(TILE)/final.spef $(TILE_HANDOFF)/smu_tile.spef
-	cp $(TILE)/final.sdc $(TILE_HANDOFF)/smu_tile.sdc
+	cp $(TILE)/final_func.sdc $(TILE_HANDOFF)/smu_tile_func.sdc
+	cp $(TILE)/final_shift.sdc $(TILE_HANDOFF)/smu_tile_shift.sdc
 	python3 scripts/pin_order.py $(TILE)/final.def --out $(TILE_HANDOFF)/smu_tile_pins.csv
 
 # PICTURES
@@ -192,14 +202,43 @@ $(TOP)/smu_top.lef $(TOP)/smu_top_ss.lib &: $(TOP)/abstract.sum
 $(TOP)/smu_top_ff.lib: export VIEW_CORNER = ff
 $(TOP)/smu_top_ff.lib: $(TOP)/abstract.sum
 	$(call layout_stage,flow/top/abstract.tcl,$(TOP),abstract_ff)
-handoff-top: handoff-tile $(TOP_VIEWS) $(TOP)/final.gds
-	@mkdir -p $(TOP_HANDOFF)
+$(TOP)/final_func.sdc: export MODE_SDC = constraints/smu_top_func.sdc
+$(TOP)/final_shift.sdc: export MODE_SDC = constraints/smu_top_shift.sdc
+$(TOP)/final_func.sdc $(TOP)/final_shift.sdc: $(TOP)/%.sdc: $(TOP)/final.odb flow/common/mode_sdc.tcl $(TOP_SDC)
+	$(call layout_stage,flow/common/mode_sdc.tcl,$(TOP),mode_$*)
+handoff-top: handoff-tile $(TOP_VIEWS) $(TOP)/final.gds $(TOP)/final_func.sdc $(TOP)/final_shift.sdc
+	@rm -rf $(TOP_HANDOFF) && mkdir -p $(TOP_HANDOFF)
 	cp $(TOP_VIEWS) $(TOP_HANDOFF)/
 	cp $(TOP)/final.gds $(TOP_HANDOFF)/smu_top.gds
 	cp $(TOP)/final.v $(TOP_HANDOFF)/smu_top.v
 	cp $(TOP)/final.spef $(TOP_HANDOFF)/smu_top.spef
-	cp $(TOP)/final.sdc $(TOP_HANDOFF)/smu_top.sdc
+	cp $(TOP)/final_func.sdc $(TOP_HANDOFF)/smu_top_func.sdc
+	cp $(TOP)/final_shift.sdc $(TOP_HANDOFF)/smu_top_shift.sdc
 	python3 scripts/pin_order.py $(TOP)/final.def --out $(TOP_HANDOFF)/smu_top_pins.csv
+
+# HAND-OFF
+# Both levels' views, and a check that each level's views agree on its ports and
+# size.
+.PHONY: handoff
+handoff: handoff-top
+	python3 scripts/check_views.py --top smu_tile --lef $(TILE_HANDOFF)/smu_tile.lef \
+	    $(foreach corner,ss tt ff,--lib $(TILE_HANDOFF)/smu_tile_$(corner).lib) --verilog $(TILE_HANDOFF)/smu_tile.v \
+	    --pins $(TILE_HANDOFF)/smu_tile_pins.csv --def $(TILE)/final.def
+	python3 scripts/check_views.py --top smu_top --lef $(TOP_HANDOFF)/smu_top.lef \
+	    $(foreach corner,ss ff,--lib $(TOP_HANDOFF)/smu_top_$(corner).lib) --verilog $(TOP_HANDOFF)/smu_top.v \
+	    --pins $(TOP_HANDOFF)/smu_top_pins.csv --def $(TOP)/final.def
+
+# REGISTER FILES
+# The worst slack through each read port of the weight and accumulator files and
+# their share of the tile's area and power, on the routed tile with its extracted
+# wires and the power of the tile's sign-off run.
+.PHONY: regfile-report
+REGFILE_POWER ?= $(BUILD)/signoff/smu_tile/power/instances.tsv
+regfile-report: $(TILE)/final.odb
+	REGFILE_BUILD=$(abspath $(BUILD)) REGFILE_TABLE=$(abspath $(TILE))/final.regfile.txt REGFILE_POWER=$(REGFILE_POWER) \
+	sta -no_splash -threads $(STA_THREADS) -exit scripts/regfile_report.tcl > $(TILE)/regfile.log 2>&1 \
+	    || (tail -20 $(TILE)/regfile.log; false)
+	@grep "^figure:" $(TILE)/regfile.log
 
 # SUPPLY POINTS
 # The top's sign-off configuration carries the feed points that its grid stage
@@ -276,7 +315,7 @@ signoff:
 	$(MAKE) final-tile views-tile final-top || failed="$$failed layout"; \
 	signoff run signoff/smu_tile.toml --record || failed="$$failed smu_tile"; \
 	{ $(MAKE) check-supply-points && signoff run signoff/smu_top.toml --record; } || failed="$$failed smu_top"; \
-	for step in check-tile check-top flat-timing clock-figures hold-cells reset-sim scan-sim-routed handoff-top; do \
+	for step in check-tile check-top flat-timing clock-figures hold-cells regfile-report reset-sim scan-sim-routed handoff; do \
 	    $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed in:$$failed"; false; }
