@@ -191,8 +191,9 @@ proc distance {first second} {
 # next at random, and each such link is a hold path with the skew between two leaves
 # on it, as the shift paths have no logic. Once the tree stands, each chain is
 # stitched again through the same flops: leaf by leaf in the order the chain met
-# them, and by nearest neighbour within a leaf. Chain lengths, ends and inversions
-# stay as they were.
+# them, and by nearest neighbour within a leaf. Chain lengths and inversions stay.
+# Each chain keeps its first and last flop, because repair may have hung
+# functional loads on the buffer from the last flop to the scan output.
 proc stitch_chains_by_leaf {} {
     set block [ord::get_db_block]
     set next [dict create]
@@ -241,7 +242,7 @@ proc stitch_chains_by_leaf {} {
         # Leaves in the order of the chain's first visit
         set leaves {}
         set members [dict create]
-        foreach inst $chain {
+        foreach inst [lrange $chain 0 end-1] {
             set leaf [leaf_net_name $inst]
             if {![dict exists $members $leaf]} {
                 lappend leaves $leaf
@@ -267,9 +268,7 @@ proc stitch_chains_by_leaf {} {
                 set left [lreplace $left $best $best]
             }
         }
-        if {[string match *stage_1* [[lindex $order end] getName]]} {
-            set order [linsert [lrange $order 0 end-2] end [lindex $order end] [lindex $order end-1]]
-        }
+        lappend order $tail
 
         foreach list [list $chain $order] name {before after} {
             for {set index 1} {$index < [llength $list]} {incr index} {
@@ -281,17 +280,14 @@ proc stitch_chains_by_leaf {} {
 
         # Rewiring
         set head_net [[$head findITerm SI] getNet]
-        set end_pin [dict get $ends $tail]
         foreach inst $chain {
             [$inst findITerm SI] disconnect
         }
-        $end_pin disconnect
         set source $head_net
         foreach inst $order {
             [$inst findITerm SI] connect $source
             set source [[$inst findITerm QN] getNet]
         }
-        $end_pin connect $source
     }
     if {$visited != $flops} {
         error "scan: $visited of $flops scan flops lie on chains from a scan input"

@@ -40,9 +40,9 @@ proc slew_drivers {} {
         if {$pin eq ""} {
             error "eco: $name misses the slew limit on a net that no cell drives"
         }
-        set inst [get_full_name [get_cells -of_objects $pin]]
-        if {$inst ni $drivers} {
-            lappend drivers $inst
+        set driver [get_full_name $pin]
+        if {$driver ni $drivers} {
+            lappend drivers $driver
         }
     }
     return $drivers
@@ -83,7 +83,7 @@ proc larger_drive {master} {
 # again. The new cells' wires are estimates until then, so a second round mends
 # what the first one's wiring moved.
 proc eco_round {round} {
-    global results signal_layers platform_dir eco_setup_margin eco_hold_margin hold_setup_kept
+    global results signal_layers platform_dir eco_setup_margin eco_hold_margin hold_setup_kept eco_block_buffer
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -92,16 +92,35 @@ proc eco_round {round} {
 
     global_route -start_incremental
     set drivers [slew_drivers]
-    foreach inst $drivers {
+    set sized {}
+    foreach driver $drivers {
+        set inst [get_full_name [get_cells -of_objects [get_pins $driver]]]
         set master [get_property [get_cells $inst] ref_name]
+
+        # A hardened block's output cannot be sized, so its net gets a buffer beside
+        # the pin, which then drives the wire.
+        if {[[[ord::get_db] findMaster $master] isBlock]} {
+            set term [[$block findInst $inst] findITerm [string range $driver [expr {[string last / $driver] + 1}] end]]
+            lassign [$term getAvgXY] found x y
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -buffer_cell $eco_block_buffer -net [get_nets -of_objects [get_pins $driver]] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_block -net_name eco_block
+            puts "eco: $driver of $master buffered"
+            continue
+        }
+        if {$inst in $sized} {
+            continue
+        }
         set larger [larger_drive $master]
         if {$larger eq ""} {
             error "eco: no larger drive than $master for $inst"
         }
         replace_cell $inst $larger
+        lappend sized $inst
         puts "eco: $inst $master to $larger"
     }
-    puts "eco: round $round, [llength $drivers] drivers sized up"
+    puts "eco: round $round, [llength $drivers] drivers over the slew limit"
     repair_timing -setup -setup_margin $eco_setup_margin -few_cells
     repair_hold $eco_hold_margin $hold_setup_kept
 

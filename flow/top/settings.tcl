@@ -74,6 +74,7 @@ set route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.1}
 set route_hold_margin 15                 ;# the tree stage's 10, and the 3.8 ps that extraction took from 99% of the ends
 set eco_setup_margin 50                  ;# on extracted wires, which sign-off read 8 ps lower
 set eco_hold_margin 15                   ;# on extracted wires, which sign-off read up to 5 ps lower at input ports
+set eco_block_buffer BUFx6f_ASAP7_75t_L  ;# beside a tile's output that misses the slew limit after routing
 
 # FILL AND PARASITICS
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
