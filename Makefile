@@ -217,8 +217,8 @@ handoff-top: handoff-tile $(TOP_VIEWS) $(TOP)/final.gds $(TOP)/final_func.sdc $(
 	python3 scripts/pin_order.py $(TOP)/final.def --out $(TOP_HANDOFF)/smu_top_pins.csv
 
 # HAND-OFF
-# Both levels' views, and a check that each level's views agree on its ports and
-# size.
+# Both levels' views, a check that each level's views agree on its ports and size,
+# and the top's clearance from each edge, which sets the keep-out between copies.
 .PHONY: handoff
 handoff: handoff-top
 	python3 scripts/check_views.py --top smu_tile --lef $(TILE_HANDOFF)/smu_tile.lef \
@@ -227,6 +227,11 @@ handoff: handoff-top
 	python3 scripts/check_views.py --top smu_top --lef $(TOP_HANDOFF)/smu_top.lef \
 	    $(foreach corner,ss ff,--lib $(TOP_HANDOFF)/smu_top_$(corner).lib) --verilog $(TOP_HANDOFF)/smu_top.v \
 	    --pins $(TOP_HANDOFF)/smu_top_pins.csv --def $(TOP)/final.def
+	$(PYTHON_EXE) scripts/edge_clearance.py --gds $(TOP)/final.gds --def $(TOP)/final.def \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(foreach sram,fakeram_256x128 fakeram_256x64,--macro-lef $(PLATFORM_DIR)/lef/$(sram).lef) \
+	    > $(TOP_HANDOFF)/edge_clearance.txt || (cat $(TOP_HANDOFF)/edge_clearance.txt; false)
+	@grep "keepout" $(TOP_HANDOFF)/edge_clearance.txt
 
 # REGISTER FILES
 # The worst slack through each read port of the weight and accumulator files and
