@@ -310,6 +310,21 @@ hold-cells: $(TILE)/final.odb $(TOP)/final.odb
 	$(call layout_stage,scripts/hold_buffers.tcl,$(TOP),hold_cells)
 	@grep -H total $(TILE)/final.hold_cells.txt $(TOP)/final.hold_cells.txt
 
+# DRC DRAWS
+# The sign-off's DRC checks a sample of each die's windows a run. Four further
+# draws on each level, each in a folder of its own, and how much of each die the
+# runs have seen together, the whole run's first.
+DRC_SEEDS ?= 1 2 3 4
+.PHONY: drc-draws
+drc-draws:
+	for level in smu_tile smu_top; do \
+	    for seed in $(DRC_SEEDS); do \
+	        signoff run signoff/$$level.toml --only drc --seed $$seed --out $(BUILD)/signoff/$${level}_drc_seed$$seed || exit 1; \
+	    done; \
+	    $(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/signoff/$$level \
+	        $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$${level}_drc_seed$(seed)) || exit 1; \
+	done
+
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then our own
 # checks. Each step runs even when an earlier one fails, and the target fails at
