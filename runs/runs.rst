@@ -219,3 +219,39 @@ Routing and sign-off
      - 110,140
      - 42,562
      - Top: grid, port buffers, scan enable and the sign-off from a clean checkout; signoff_smu_tile.txt, signoff_smu_top.txt
+   * - top closure trials p1 and a to h
+     - working tree on 4fb47bc
+     - top
+     - routing, on the tile views of 8974ae3
+     - +5.8 to +65.7 (routed)
+     - 0
+     - +11.9 to +15.0 at FF
+     - 0
+     - 0
+     - 110,140
+     - about 31,900
+     - Closure at cause: hold cells, scan constraints, extraction and checks
+   * - first make signoff after the closure
+     - 48db2b6
+     - both
+     - tile SIGNOFF PASS, top SIGNOFF FAIL (equivalence, gate-level simulation)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 110,141
+     - 31,956
+     - Closure at cause: hold cells, scan constraints, extraction and checks
+   * - make signoff from a clean checkout
+     - 4f28bac
+     - both
+     - SIGNOFF PASS at both levels
+     - tile +31.7, top +58.0
+     - 0
+     - tile +10.5, top +13.1
+     - 0
+     - 0
+     - 110,141
+     - 31,570
+     - Closure at cause; Register files of the routed tile; signoff_smu_tile.txt, signoff_smu_top.txt
