@@ -8,8 +8,10 @@ tile ``smu_tile``, eight single-port SRAMs and the top-level logic. The ports,
 formats and register map are given in the interface specification, and the sizes
 and budgets behind them in the specification.
 
-Figures that no run has measured yet are marked "to be measured". Figures from
-the specification that are still estimates are marked as such.
+Every figure here was measured on the release layout, in ``make signoff`` or
+``make handoff`` at 4f28bac unless it names another run. Figures that rest on
+the kit's SRAM models, which are abstract and typical-only, are estimates and
+are marked as such.
 
 Views
 =====
@@ -44,13 +46,18 @@ Views
      - SS and FF
      - Extracted from the routed layout
    * - SDC
-     - ``smu_top``
+     - ``smu_top``, ``smu_tile``
      - ``func`` and ``shift``
-     - The macro's constraints for each mode
+     - Each mode's constraints as signed off, written out against the routed
+       layout, with the port budgets tied to a reference register
    * - Pin order
      - ``smu_top``, ``smu_tile``
      -
-     - Written by each level's floorplan
+     - Read from each level's routed DEF
+
+``make handoff`` writes them under ``build/handoff`` and checks that each
+level's LEF, Liberty views, netlist and pin order name the same ports with the
+same directions, and that the LEF's size is the die's.
 
 The tile's views are for reference. The integrator places and times ``smu_top``
 only.
@@ -61,9 +68,8 @@ in the Liberty models that pass through an SRAM are estimates at SS and FF.
 Outline and pins
 ================
 
-The outline is 445.82 x 247.05 um at five lanes a tile, from the top's placed run
-(run record: placement at five lanes). It may still change at the outline
-review before RTL freeze. Pins lie on three edges in the R0 orientation.
+The outline is 445.824 x 247.050 um (110,141 um2), fixed at RTL freeze. Pins lie
+on three edges in the R0 orientation.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +95,7 @@ review before RTL freeze. Pins lie on three edges in the R0 orientation.
 
 The north and south pins are on M7 and the west pins on M4, and ``clk`` is on
 M5 at the centre of the south edge. Exact pin positions come with the pin order
-(``smu_top_pins.csv``) and the LEF, which ``make handoff-top`` writes.
+(``smu_top_pins.csv``) and the LEF, which ``make handoff`` writes.
 
 The macro uses all routing layers. Signals run on M1 to M7, and M8 and M9 carry
 the power straps, so no wire of the compute unit may cross the macro.
@@ -100,8 +106,46 @@ Port timing
 The port budgets outside the macro are those of the specification, section
 Budgets. They are measured against the mean clock arrival at the macro's
 registers and assume a ``BUFx4_ASAP7_75t_R`` driving each input and a 10 fF load
-on each output. The compute unit must launch and capture with the same clock
-budget as the macro (see Clock).
+on each output. That arrival is 331.0 ps after the edge at the ``clk`` pin at SS
+and 216.4 ps at FF, without derates. Against the ``clk`` pin, an input with a
+budget of B ps outside may change no earlier than the arrival and must be valid
+B ps after it, and an output is valid B ps before the arrival of the next edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Budget outside
+     - Latest input at the pin, SS
+     - Earliest input change at the pin, FF
+   * - ``act_*``, ``wgt_*``
+     - 520 ps
+     - 851 ps
+     - 216 ps
+   * - ``res_*``
+     - 425 ps
+     - 756 ps
+     - 216 ps
+   * - ``cmd_*``
+     - 375 ps
+     - 706 ps
+     - 216 ps
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - 94 ps
+     - 425 ps
+     - 216 ps
+   * - APB, against ``pclk``
+     - 5,000 ps
+     - 5,000 ps plus the ``pclk`` arrival
+     - the ``pclk`` arrival
+
+In scan shift every port has half of the 10 ns period. ``scan_en`` is held in
+each sign-off mode, and the layout timed it with 94 ps outside so that it can
+change between capture and shift at full speed. The Liberty models carry the
+same arcs against the ``clk`` and ``pclk`` pins.
+The compute unit must launch and capture with the same clock budget as the
+macro (see Clock).
 
 Clock
 =====
@@ -128,14 +172,18 @@ the macro ``pclk`` has a small separate tree.
    * - Figure
      - Value
    * - ``clk`` insertion at SS, pin to registers
-     - 334.6 to 391.0 ps with the late derate (limit 595 ps), flat over both
-       levels (``make clock-figures``)
+     - 296.3 to 379.9 ps with the late derate (limit 595 ps), flat over both levels
+       (``make clock-figures``)
+   * - ``clk`` mean arrival at the registers, no derate
+     - 331.0 ps at SS and 216.4 ps at FF (the flow's final report)
    * - ``clk`` insertion at FF
-     - 218.8 to 266.4 ps with the late derate (the flow's final report)
+     - 218.4 to 245.1 ps at the top's flops and 195.1 to 236.6 ps at the SRAMs,
+       with the late derate (the flow's final report)
    * - ``clk`` skew over all registers and SRAMs
-     - 56.4 ps at SS (limit 100 ps)
+     - 83.6 ps at SS (limit 100 ps), set by the weight and result SRAMs, which
+       are clocked two stages early; 60.6 ps over the flops alone
    * - ``pclk`` insertion at SS
-     - 103.3 to 105.4 ps
+     - 100.6 to 102.6 ps
 
 Reset
 =====
@@ -152,12 +200,17 @@ Test
 In functional operation ``scan_en`` and ``test_mode`` must be held at 0. In scan
 shift the test controller drives both clocks at 10 ns, ``scan_en`` = 1 and
 ``test_mode`` = 1. ``test_mode`` bypasses the reset synchronizers, so the reset
-pins act directly.
+pins act directly. ``test_mode`` is static: it must be set before the clocks
+start and held until they stop, and the macro's timing takes no edge of it.
+``scan_en`` is timed at the functional clock with a tenth of the period outside
+the macro, so it may change between capture and shift at full speed.
 
 The macro has 19 scan chains. The kit's scan flops have only an inverting
 output, so a chain may invert the data it shifts, and each chain's inversion is
-listed with its length. The figures come from the scan shift simulation of the
-placed netlists (``make scan-sim``).
+listed with its length. The chains are stitched again once the clock tree
+stands, leaf by leaf, so their order differs from the placed netlist's but not
+their members. The figures come from the scan shift simulation of the routed
+netlists in ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -200,22 +253,23 @@ the pads adds to the macro's and must be budgeted by the integrator.
 
    * - Figure
      - Value
-   * - Six 256 x 128 SRAMs
-     - 24 mW, the figure the IR analysis takes
-   * - Two 256 x 64 SRAMs
-     - 5 mW, the figure the IR analysis takes
+   * - Eight SRAMs
+     - 53.7 mW together, their Liberty power and the requirements' 4.0 and
+       2.5 mW a macro (estimate)
    * - Eight tiles
-     - 77.4 mW (9.68 mW each, the tile's sign-off on its workload at TT)
+     - 75.6 mW (9.44 mW each, the tile's sign-off on its workload at TT)
    * - Whole macro
-     - 148.7 mW on the workload at TT, tiles and SRAMs included
-   * - Leakage of the top's own cells at TT
-     - 1.16 mW
+     - 145.7 mW on the sustained workload at TT, tiles and SRAMs included
+       (estimate, through the SRAMs)
+   * - The top's own cells
+     - 16.4 mW, of it 1.14 mW leakage and 3.25 mW in the clock tree
    * - M9 strap positions
      - Every 6 um, VDD centred at x = 8.16 to 440.16 um (73 straps) and VSS
        at x = 5.16 to 443.16 um (74 straps), each 1.76 um wide and running
        from y = 2.151 to 244.899 um
    * - Worst static drop on VDD and VSS
-     - top 1.52% and 1.85%, tile 0.29% (limit 3% for the two together)
+     - top 1.48% and 1.81%, tile 0.28% (limit 3% for the two together;
+       estimate, through the SRAMs)
 
 Placing 144 copies
 ==================
@@ -225,8 +279,14 @@ Placing 144 copies
   90 degrees.
 - Mirroring moves the pins with the edges. MX puts the results on the south edge
   and the streams on the north, and MY puts the APB on the east.
-- The east edge has no pins, so two copies can stand east edge to east edge (one
-  of them MY) with only a keep-out between them (to be measured).
+- The east edge has no pins, so two copies can stand east edge to east edge,
+  one of them MY, with no keep-out. The nearest shapes there are the M8 and M9
+  straps, 1.784 um from the edge, 2.568 um more than the widest spacing that
+  the technology asks on those layers. ``scripts/edge_clearance.py`` measures
+  each layer's clearance to each edge from the merged GDS (``make handoff``).
+- Pins reach the north, south and west edges on M7, M5 and M4. Copies abutted
+  there need 0.072 um for the metal spacing alone, and in practice a routing
+  channel for the pins.
 - Each copy is one sink of the compute unit's ``clk`` tree with the latency of
   its Liberty model, and one load on its supply grid.
 - At 110,140 um2 a copy, 144 copies take 15.9 mm2.

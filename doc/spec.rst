@@ -404,6 +404,13 @@ file and its drain path back to the pins. Whitespace goes where the read-port
 multiplexers meet the multipliers, because the tile's congestion lands in its
 densest logic.
 
+In the routed tile (``make signoff`` at 4f28bac) the weight file takes
+831.5 um2, 10.8% of the die, and the accumulator file 1,314.2 um2, 17.0%. The
+worst setup slack at SS on any path through a read port is +36.3 ps, at the
+accumulator file's port 4, and +36.6 ps at the weight file's read 2. From the
+storage flops alone the worst is +73.1 ps, at the weight file's read 3. The run
+record on the register files gives every port and the worst paths.
+
 Top
 ---
 
@@ -634,9 +641,17 @@ an asynchronous reset.
      - about 50 flops
 
 ``scan_out`` is tied low in the RTL and the chains are stitched by location
-after a first placement. Clock gates are ``ICGx1`` cells with their test enable
-on ``scan_en``, placed on the weight banks, the accumulator rows and the wide
-pipeline registers.
+after a first placement. Once the clock tree stands, each chain is stitched
+again through the same flops, leaf by leaf of the tree, keeping its first and
+last flop, so that a link between two flops sees no skew but where it changes
+leaf. Clock gates are ``ICGx1`` cells with their test enable on ``scan_en``,
+placed on the weight banks, the accumulator rows and the wide pipeline
+registers.
+
+``test_mode`` is static: it is set before the clocks start and held until they
+stop. The layout is timed with ``scan_en`` free, at the functional clock with a
+tenth of the period outside, and ``test_mode`` untimed. Sign-off times each mode
+on its own with both held.
 
 Power
 =====
@@ -779,37 +794,87 @@ The 107 um pin edge has about 2,220 tracks at the 0.048 um pitch of M5, so the
 Cells and area
 --------------
 
+The plan sized both levels at L = 4. The measured figures are at L = 5, from
+``make signoff`` at 4f28bac unless the row says otherwise.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 26 16 30 28
 
    * - Item
-     - Estimate
-     - Limit
-   * - Tile cells (the plan's, at L = 4)
+     - Plan
+     - Measured at L = 5
+     - Run
+   * - Tile cells
      - 28,000
-     - 56,000
-   * - Top cells, tiles excluded
+     - 25,324 synthesized, 26,775 placed, 27,767 routed
+     - ``make signoff`` at 4f28bac
+   * - Top cells, tiles and SRAMs excluded
      - 15,000
-     - 30,000
+     - 22,803 synthesized, 31,554 placed, 34,528 routed
+     - ``make signoff`` at 4f28bac
    * - Macro cells (8 tiles and the top)
      - 239,000
-     -
+     - 245,754 placed, 256,664 routed
+     - ``make signoff`` at 4f28bac
    * - Tile flops
      - about 2,900
-     -
+     - 3,271
+     - lane trial at fc7ede4
    * - Top flops
      - about 3,000
-     -
+     - 4,742, of them 4,738 scan flops
+     - ``make signoff`` at 4f28bac
    * - SLVT share at each level
-     -
-     - 32% of cells
+     - at most 32% of cells
+     - tile 6.6%, top 12.1%, routed
+     - ``make signoff`` at 4f28bac
 
-In the tile, the 32 multipliers take about 11,000 cells and the two files (2,048
-flops) with their multiplexers about 10,000. The sums, the pipeline registers
-and the control make up the rest. In the top, the window is 16 entries of 41
-bits, and the scanner, feeders, stream and command logic, loader, drain and APB
-make up the rest.
+The locked limits plan 56,000 cells for the tile and 30,000 for the top, twice
+the estimates, and the sign-off holds each level's synthesized logic to 1.5
+times the planned figure.
+
+In the plan's tile at L = 4, the 32 multipliers take about 11,000 cells and the
+two files (2,048 flops) with their multiplexers about 10,000. The sums, the
+pipeline registers and the control make up the rest. In the top, the window is
+16 entries of 41 bits, and the scanner, feeders, stream and command logic,
+loader, drain and APB make up the rest.
+
+The top's own cells grow from synthesis to routing mostly by buffers. The
+placed and routed netlists count them by name as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Cells by name
+     - Placed
+     - Routed
+   * - Synthesized logic, after timing repair
+     - 22,254
+     - 21,928
+   * - Gates that timing repair rebuilt (``remap*``)
+     - 752
+     - 1,190
+   * - Port buffers (``input*``, ``output*``)
+     - 686
+     - 686
+   * - Repeaters and slew buffers (``load_slew*``, ``max_length*``, ``rebuffer*``),
+       2,992 of the placed ones on nets into the tiles
+     - 7,862
+     - 7,557
+   * - Hold cells (``hold*``)
+     - 0
+     - 2,747
+   * - Clock tree and the SRAMs' clock buffers
+     - 0
+     - 420
+   * - All
+     - 31,554
+     - 34,528
+
+Hold cells were about 10,000 at the top and 2,800 in each tile before the
+closure round (run record on the closure at cause), 542 in each tile now.
 
 .. list-table::
    :header-rows: 1
