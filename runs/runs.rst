@@ -255,3 +255,15 @@ Routing and sign-off
      - 110,141
      - 31,570
      - Closure at cause; Register files of the routed tile; signoff_smu_tile.txt, signoff_smu_top.txt
+   * - release runs and DRC draws
+     - 4f28bac
+     - both
+     - signoff run --release: SIGNOFF PASS at both levels; DRC draws saw 74 of 88 and 564 of 1,125 windows
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 110,141
+     - -
+     - Release runs; release_smu_tile.txt, release_smu_top.txt

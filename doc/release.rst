@@ -1,0 +1,156 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 of Gaiban-SMU is the ``smu_top`` hard macro at commit
+4f28bac: eight copies of the hardened tile ``smu_tile`` (five lanes
+each), eight SRAMs and the top-level logic, at 943 ps in ASAP7. Its layout is
+the one that ``make signoff`` built from a clean checkout at 4f28bac, which
+gave SIGNOFF PASS at both levels with our own checks passing. ``signoff run
+--release`` then passed on both levels. Later commits of the release add records,
+documents and the target that draws further DRC windows, and change no stage of
+the flow.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels under ``build/handoff`` from
+the signed-off databases and checks that they agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - View
+     - Files
+     - Built by
+   * - GDS
+     - ``smu_top.gds``, ``smu_tile.gds``
+     - ``flow/common/gds.py`` on each level's routed DEF, the tiles merged into
+       the top; the SRAMs are LEF outlines, since the kit has no SRAM layout
+   * - LEF abstract
+     - ``smu_top.lef``, ``smu_tile.lef``
+     - the router's abstract of the final database
+   * - Liberty
+     - ``smu_top_ss.lib``, ``smu_top_ff.lib``, ``smu_tile_{ss,tt,ff}.lib``
+     - the router's timing model of the final database, one corner a session,
+       under the clocks alone
+   * - Netlist
+     - ``smu_top.v``, ``smu_tile.v``
+     - the final stage of each level
+   * - SPEF
+     - ``smu_top.spef``, ``smu_tile.spef``
+     - the final stage's extraction
+   * - SDC by mode
+     - ``smu_top_func.sdc``, ``smu_top_shift.sdc`` and the tile's
+     - ``flow/common/mode_sdc.tcl``: each sign-off mode's constraints written
+       out against the routed level
+   * - Pin order
+     - ``smu_top_pins.csv``, ``smu_tile_pins.csv``
+     - ``scripts/pin_order.py`` on the routed DEF
+   * - Edge clearance
+     - ``edge_clearance.txt``
+     - ``scripts/edge_clearance.py`` on the top's GDS
+
+``scripts/check_views.py`` holds each level's LEF, Liberty views, netlist and
+pin order to the same ports and directions and the LEF's size to the die's.
+
+Figures against the targets
+===========================
+
+From ``make signoff`` at 4f28bac unless named otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 42
+
+   * - Target
+     - Requirement
+     - Measured
+   * - Clock
+     - 943 ps at SS, 5% OCV, 28 ps uncertainty
+     - tile setup +31.7 ps, hold +10.5 ps; top setup +58.0 ps, hold +13.1 ps
+   * - Flat timing over both levels
+     - no negative slack
+     - both modes: setup +27.8 ps and hold +22.5 ps at SS, hold +10.5 ps at FF
+   * - Insertion, ``clk`` pin to every flop and SRAM
+     - at most 595 ps
+     - 296.3 to 379.9 ps at SS, late
+   * - Skew over the same sinks
+     - at most 100 ps
+     - 83.6 ps, the weight and result SRAMs two stages early on purpose
+   * - Dense step time x L / 128
+     - at most 1.01
+     - 1.001 (25.62 cycles at L = 5)
+   * - Half-zero step, weight-loading step
+     - recorded, 32 cycles
+     - 16.00 and 32.00 cycles
+   * - Cells, whole macro
+     - about 239,000
+     - 245,754 placed, 256,664 routed
+   * - SLVT share
+     - at most 32% of cells
+     - tile 6.6%, top 12.1%
+   * - Tile outline
+     - about 3:2 at 54%, at most 7,715 um2
+     - 106.92 x 72.09 um, 7,708 um2, 53.4% placed
+   * - Top outline
+     - at most 110,150 um2
+     - 445.82 x 247.05 um, 110,141 um2
+   * - Static drop
+     - tile 1%, top 2%
+     - tile 0.28%; top 1.48% VDD, 1.81% VSS (estimate through the SRAMs)
+   * - Power on the sustained workload at TT
+     - recorded
+     - tile 9.44 mW, macro 145.7 mW (estimate through the SRAMs)
+   * - Register-file read ports
+     - report each
+     - worst through a port +36.3 ps, from storage +73.1 ps
+   * - Register files' share of the tile
+     - report
+     - weight file 10.8%, accumulator file 17.0% of the die
+   * - Coverage
+     - 90% of lines and branches
+     - tile 100% and 100%, top 98.7% and 97.9%
+   * - Mutants
+     - 26 of 30, 14 of 20 in control
+     - tile 29 of 30 and 20 of 20, top 30 of 30 and 18 of 20
+   * - DRC
+     - no class beyond a stock block's
+     - no marker outside the stock classes, in 36 of the tile's 88 windows and
+       225 of the top's 1,125 a run
+
+Known weaknesses
+================
+
+- Three mutants survive, two at the top and one in the tile, which no test at
+  the ports can see (run record on the testbench).
+- The SRAM models are abstract and typical-only. Every timing, power and drop
+  figure through an SRAM is an estimate, and the GDS has no SRAM layout.
+- The sign-off's DRC samples windows of each die. The whole run and four further
+  draws on each level saw 74 of the tile's 88 windows (84%) and 564 of the top's
+  1,125 (50%), all without a marker outside the stock classes; the release runs
+  drew the first run's windows again (run record on the release runs).
+- Registers behind the stream inputs still carry hold cells: their budgets allow
+  no hold time at the mean clock arrival, and they are clocked after it (run
+  record on the closure at cause).
+- The macro has 256,664 routed cells against the requirements' 239,000.
+- The drop figures assume bumps with 16 um pads on a 50 um lattice for each
+  rail (integration notes, section Power).
+- At L = 3, which the RTL allows but we do not build, one-step waves come every
+  137 cycles rather than 128.
+- The spine row is a third empty at its ends (specification, section Cells and
+  area).
+
+Not checked
+===========
+
+- LVS at device level: the kit has no LVS deck, so sign-off traced the GDS's
+  metal and vias to the cells' pins.
+- Antenna rules: the kit's technology LEF has none.
+- Crosstalk, electromigration and dynamic drop: no target asks for them and no
+  run measured them.
+- Timing with the SRAMs at SS and FF: their models are typical-only, derated by
+  10% in the constraints.
+- Placement of the 144 copies in the compute unit: the integration notes give
+  the clearances from the LEF's spacing rules, and no DRC ran on abutted copies.
