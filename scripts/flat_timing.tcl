@@ -18,19 +18,7 @@ if {$mode eq "shift"} {
     puts "flat: scan enable held at [llength $flop_enables] scan flops, [llength $gate_enables] clock gates left free"
 }
 
-# Slack of the worst path among those that the options select, in ps, or "none"
-# where no path is timed, which fails the run below.
-proc worst_slack {args} {
-    set ends [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $ends] == 0} {
-        return none
-    }
-    set worst 1e30
-    foreach end $ends {
-        set worst [expr {min($worst, [get_property $end slack])}]
-    }
-    return $worst
-}
+source scripts/worst_slack.tcl
 
 # WHOLE MACRO
 puts "flat: constraints read at [clock format [clock seconds] -format %T]"

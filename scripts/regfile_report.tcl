@@ -179,26 +179,15 @@ dict for {file flops} $storage {
 # Paths start at the file's storage flops and pass the output pin of any cell
 # under the port's instance path. Only that port's mux (and its add) lies there,
 # and the start points leave out the select and sum paths into the same cells.
-proc worst_slack {scene delay from through} {
-    set paths [find_timing_paths -from $from -through $through -path_delay $delay -scenes $scene \
-        -group_path_count 1 -endpoint_path_count 1]
-    if {[llength $paths] == 0} {
-        return none
-    }
-    set worst 1e30
-    foreach path $paths {
-        set worst [expr {min($worst, [get_property $path slack])}]
-    }
-    return $worst
-}
+source scripts/worst_slack.tcl
 
 set figures {}
 set rows {}
 foreach {port prefix file} $ports {
     set cells [dict get $port_cells $port]
     set outputs [get_pins -of_objects $cells -filter "direction == output"]
-    set setup [worst_slack ss max [dict get $storage $file] $outputs]
-    set hold [worst_slack ff min [dict get $storage $file] $outputs]
+    set setup [worst_slack -from [dict get $storage $file] -through $outputs -path_delay max -scenes ss]
+    set hold [worst_slack -from [dict get $storage $file] -through $outputs -path_delay min -scenes ff]
     lappend figures regfile_${port}_setup_ss_ps $setup regfile_${port}_hold_ff_ps $hold
     lappend rows [list $port [llength $cells] $setup $hold]
     puts "regfile: $port done at [clock format [clock seconds] -format %T]"
