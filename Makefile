@@ -306,8 +306,8 @@ clock-figures:
 # delay.
 .PHONY: hold-cells
 hold-cells: $(TILE)/final.odb $(TOP)/final.odb
-	$(call layout_stage,scripts/hold_buffers.tcl,$(TILE),hold_cells)
-	$(call layout_stage,scripts/hold_buffers.tcl,$(TOP),hold_cells)
+	$(call layout_stage,scripts/hold_cells.tcl,$(TILE),hold_cells)
+	$(call layout_stage,scripts/hold_cells.tcl,$(TOP),hold_cells)
 	@grep -H total $(TILE)/final.hold_cells.txt $(TOP)/final.hold_cells.txt
 
 # DRC DRAWS

@@ -141,15 +141,19 @@ proc stitch_scan_chains {ports flops band_height} {
 
 # The flop whose QN drives a net, through buffers and inverter pairs that repair
 # put on the link, or "" for a port or other driver
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return ""
+}
+
 proc scan_source {net} {
     set inverted 0
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set driver $term
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return ""
         }
@@ -215,13 +219,12 @@ proc stitch_chains_by_leaf {} {
         }
     }
 
-    set ends [dict create]
-    foreach inst [$block getInsts] {
-        if {[string match scan_out_buffer_* [$inst getName]]} {
-            set tail [scan_source [[$inst findITerm A] getNet]]
-            if {$tail ne ""} {
-                dict set ends $tail [$inst findITerm A]
-            }
+    # Chain ends, traced back from the scan outputs. Repair may have replaced the
+    # buffer that the stitching put in front of a scan output.
+    set tails {}
+    foreach port [$block getBTerms] {
+        if {[string match scan_out* [$port getName]]} {
+            lappend tails [scan_source [$port getNet]]
         }
     }
 
@@ -234,7 +237,7 @@ proc stitch_chains_by_leaf {} {
             lappend chain [dict get $next [lindex $chain end]]
         }
         set tail [lindex $chain end]
-        if {![dict exists $ends $tail]} {
+        if {$tail ni $tails} {
             error "scan: the chain from [$head getName] reaches no scan output"
         }
         incr visited [llength $chain]

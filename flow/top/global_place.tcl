@@ -1,4 +1,5 @@
 source flow/common/platform.tcl
+source flow/common/scan.tcl
 source flow/top/settings.tcl
 source flow/top/views.tcl
 source flow/top/scan_chains.tcl

@@ -11,12 +11,7 @@ proc clock_source {inst} {
         if {[llength $ports]} {
             return [[lindex $ports 0] getName]
         }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
+        set driver [net_driver $net]
         if {$driver eq ""} {
             return ""
         }

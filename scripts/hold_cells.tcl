@@ -1,6 +1,3 @@
-# Counts the hold repair's cells of a level's final database by the class of the
-# ends that they delay, following each through later buffers and inverters to the
-# pins that check hold.
 set results $::env(RESULTS_DIR)
 read_db $results/final.odb
 set block [ord::get_db_block]
