@@ -66,7 +66,7 @@ ir-estimate-top: $(TOP)/2_2_ir_estimate.txt
 	@sed 's/^/figure: /' $<
 
 # TOP PLACEMENT
-$(TOP)/3_1_global.sum: $(TOP)/2_3_scan.odb $(TOP_LAYOUT_VIEWS) flow/top/global_place.tcl flow/top/scan_chains.tcl \
+$(TOP)/3_1_global.sum: $(TOP)/2_3_scan.odb $(TOP_LAYOUT_VIEWS) flow/top/global_place.tcl flow/top/scan_chains.tcl flow/common/scan.tcl \
     $(TOP_FLOW) FORCE
 	$(content_sum)
 $(TOP)/3_1_global.odb: $(TOP)/3_1_global.sum
