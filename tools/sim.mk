@@ -16,7 +16,7 @@ endef
 # The RTL starts unknown, both resets are held and released, and two one-step waves run.
 RESET_SIM := $(SIM_BUILD)/reset
 RESET_SIM_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/smu_top.json"))["files"]))') \
-    $(wildcard tb/models/*.v) tests/reset/smu_reset_tb.sv
+    $(wildcard tb/models/*.v tests/models/*.v) tests/reset/smu_reset_tb.sv
 
 reset-sim:
 	@mkdir -p $(RESET_SIM)
@@ -24,14 +24,14 @@ reset-sim:
 	@$(call simulate,$(RESET_SIM)/files.f,smu_reset_tb,$(RESET_SIM)/reset.log,RESET SIM PASS,)
 
 # SCAN SHIFT SIMULATION
-# The placed netlists of both levels, with the kit's cell models. The clock gate and
-# the SRAMs take the testbench's models, so the kit's clock gate is left out.
+# The placed netlists of both levels, with the kit's cell models. The clock gates and
+# the SRAMs take the testbench's models, so the kit's clock gates are left out.
 SCAN_SIM := $(SIM_BUILD)/scan
 SCAN_TILE_NETLIST ?= $(BUILD)/smu_tile/3_place.v
 SCAN_TOP_NETLIST ?= $(BUILD)/smu_top/3_place.v
 SCAN_KIT_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 SCAN_CHAINS = python3 scripts/scan_shift.py $(1) --tile $(SCAN_TILE_NETLIST) --top $(SCAN_TOP_NETLIST) \
-    --kit-models $(SCAN_KIT_MODELS) --skip-model ICGx1_ASAP7_75t_L \
+    --kit-models $(SCAN_KIT_MODELS) --skip-model ICGx1_ASAP7_75t_L --skip-model ICGx5_ASAP7_75t_L \
     --models $(SCAN_SIM)/$(1)_cells.v --chains $(SCAN_SIM)/$(1)_chains.hex
 
 scan-sim: scan-sim-tile scan-sim-top
@@ -52,7 +52,7 @@ scan-sim-top:
 	@test -s $(SCAN_TOP_NETLIST) || (echo "scan-sim: no $(SCAN_TOP_NETLIST), place the top first"; false)
 	@$(call SCAN_CHAINS,top) > $(SCAN_SIM)/top_chains.txt || (cat $(SCAN_SIM)/top_chains.txt; false)
 	@grep "trace:" $(SCAN_SIM)/top_chains.txt || true
-	@printf '%s\n' $(SCAN_SIM)/top_cells.v $(wildcard tb/models/*.v) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) \
+	@printf '%s\n' $(SCAN_SIM)/top_cells.v $(wildcard tb/models/*.v tests/models/*.v) $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) \
 	    tests/scan/scan_shift_check.sv tests/scan/smu_top_scan_tb.sv > $(SCAN_SIM)/top_files.f
 	@$(call simulate,$(SCAN_SIM)/top_files.f,smu_top_scan_tb,$(SCAN_SIM)/top.log,SCAN SHIFT PASS, \
 	    -nospecify +chains=$(SCAN_SIM)/top_chains.hex)
