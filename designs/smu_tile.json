@@ -42,6 +42,7 @@
       "rtl/smu_sched.sv",
       "rtl/smu_sram_256x128.sv",
       "rtl/smu_sram_256x64.sv",
+      "rtl/smu_sram_clock_gate.sv",
       "rtl/smu_sync2.sv",
       "rtl/smu_top.sv",
       "rtl/smu_wgt_wr.sv",

@@ -7,7 +7,10 @@ review worked concrete cases through the plan and recomputed its budgets, and it
 kept only faults that a failing case could show. Rows O1 to B4 are its findings,
 grouped as ordinary operation (O), limits, errors and mode changes (E) and
 budgets (B). A second review of the same kind covered the architecture as it
-stood once design work had begun, and rows S1 to S5 are its findings.
+stood once design work had begun, and rows S1 to S5 are its findings. A third
+covered the power changes of release 1.1 before their RTL: clock gates in front
+of the SRAM macros (rows P1 to P6) and on the activation writer's all-zero bits
+(rows P7 to P9).
 
 Each fix below is part of the specification. The last column names the test or
 run that covers the row. Their results are kept in the run records, and none is
@@ -186,3 +189,81 @@ recorded yet.
        ``pready``, ``pslverr`` and ``prdata`` come from ``pclk`` registers.
      - Testbench run ``apb_reset``, an APB read waiting while ``rst_n`` alone
        falls just before a ``pclk`` edge
+   * - P1
+     - A gate of the ``ICGx1`` size driving an SRAM's clock pin gives a 291 ps
+       edge at the slow corner, over the macro's 227 ps, and 187 ps at the
+       typical corner, over the 60 ps clock-pin limit of the sign-off.
+     - serious
+     - The SRAM gates are ``ICGx5`` cells behind their own wrapper
+       (``smu_sram_clock_gate``), named in the RTL so that equivalence compares
+       the same cell.
+     - Sign-off checks clocks (clock-pin slew) and electrical on the top
+   * - P2
+     - The scanner's read decision follows the read data of the activation
+       macros in the same cycle, so an enable equal to ``ce_in`` starts at the
+       gated macro and ends at its own gate, and loses the gate's delay: about
+       -95 ps of setup with ``ICGx1`` and -4 ps with ``ICGx5``.
+     - serious
+     - The activation gates open on a write or on the scanner's early read
+       request, both from registered state. ``ce_in`` keeps the exact read and
+       write. In a cycle with the gate open and ``ce_in`` low the macro's read
+       data are undefined, as before, and the window does not take them.
+     - RTL assertion that no activation macro is enabled behind a shut gate,
+       seen to fire when the gates took writes alone; sign-off setup
+   * - P3
+     - A buffer in front of an ``ICGx1`` gate clocks the SRAMs 119 to 131 ps
+       later than the flops at the slow corner, which takes the skew over every
+       flop and SRAM to about 135 ps against 100.
+     - serious
+     - The gate takes the place of the buffer that fed the SRAM from the tree,
+       on the same net. At the macro's load an ``ICGx5`` has about the delay of
+       that ``BUFx4`` buffer at both corners.
+     - ``make clock-figures``
+   * - P4
+     - With ``ICGx1`` the SRAM clock moves about 30 ps later at the fast
+       corner, which takes 30 ps from the 50 ps hold at 976 macro input pins.
+     - moderate
+     - As P3. The delay of an ``ICGx5`` scales between the corners as the tree
+       buffers do.
+     - Sign-off hold at the fast corner, ``make hold-cells``
+   * - P5
+     - The clock tree stage finds the SRAMs by their clock pin. Changed
+       naively, it would take the gate's one-pin output net off the tree, or
+       leave the gates on the tiles' tree.
+     - minor
+     - The stage finds each SRAM's gate as the driver of the macro's clock net
+       and moves the gate's clock pin, and stops when an SRAM's clock comes
+       through no gate.
+     - The top's clock tree stage
+   * - P6
+     - The specification said that every SRAM output is registered in the
+       cycle after its read. The activation macros' read data decide the next
+       read in the same cycle.
+     - minor
+     - The specification says so, and why a held or undefined read word is
+       never taken. The saving rests on the kit's abstract SRAM model and is
+       an estimate.
+     - This document and the specification, section Memories
+   * - P7
+     - A check that a zero bit changes only in reset or with its word's write
+       cannot see the fault that gating brings: a write lost behind a shut gate.
+       The lost bit stays zero, its word is skipped, results stay exact and only
+       the throughput drops.
+     - moderate
+     - An RTL assertion that every write lands in its zero bit.
+     - The assertion, seen to fire on a copy whose gate for one group took
+       reset alone
+   * - P8
+     - Thirty-two gated processes writing parts of one vector, with the bit
+       chosen at run time, make one variable with 32 writers.
+     - minor
+     - Each group of 16 bits has a register of its own, assigned to its part
+       of the vector.
+     - Testbench on the RTL in the simulator and in the sign-off
+   * - P9
+     - The specification's list of clock gates lacked the zero-bit groups, and
+       the saving counted the 32 gates' own clock pins as saved.
+     - minor
+     - The list names them, and the saving is net of the gates (about
+       0.05 mW).
+     - The specification, section Test

@@ -104,7 +104,8 @@ The read ports are separate named instances so that the routed tile can report
 the worst slack through each port and each file's share of the tile's area.
 
 SRAMs, clock gates and synchronizers sit behind wrappers (``smu_sram_256x128``,
-``smu_sram_256x64``, ``smu_clock_gate``, ``smu_sync2``, ``smu_reset_sync``).
+``smu_sram_256x64``, ``smu_clock_gate``, ``smu_sram_clock_gate``, ``smu_sync2``,
+``smu_reset_sync``).
 
 Data flow
 =========
@@ -153,9 +154,20 @@ Memories
 ========
 
 All SRAMs are the kit's single-port macros. The kit's model gives undefined read
-data in any cycle after a cycle without a read, so each SRAM output is
-registered in the cycle after its read (the capturing register may be the next
-pipeline stage, such as the window).
+data in any cycle after a cycle without a read. The weight and result SRAMs'
+outputs are registered in the cycle after their read. The activation SRAMs'
+read word goes to zero detect and the scanner's next read decision in the same
+cycle, and the window takes it only in the cycle after a read.
+
+Each macro's clock passes a clock gate of its own (``smu_sram_clock_gate``, an
+``ICGx5`` cell), because the kit's model charges the clock pin's energy on every
+edge, with ``ce_in`` or without. The weight and result gates open in cycles with
+``ce_in``. The activation gates open on a write or on the scanner's early read
+request, which covers every read and comes from registered state alone; the read
+decision itself follows the gated macros' read data and would time against its
+own gate. In a cycle with the gate shut the macro gets no edge and its read data
+hold, and with the gate open and ``ce_in`` low they are undefined as before.
+Neither is ever taken.
 
 .. list-table::
    :header-rows: 1
@@ -645,8 +657,9 @@ after a first placement. Once the clock tree stands, each chain is stitched
 again through the same flops, leaf by leaf of the tree, keeping its first and
 last flop, so that a link between two flops sees no skew but where it changes
 leaf. Clock gates are ``ICGx1`` cells with their test enable on ``scan_en``,
-placed on the weight banks, the accumulator rows and the wide pipeline
-registers.
+placed on the weight banks, the accumulator rows, the activation writer's
+all-zero bits (groups of 16 words) and the wide pipeline registers. The SRAMs'
+gates are ``ICGx5`` cells, also with their test enable on ``scan_en``.
 
 ``test_mode`` is static: it is set before the clocks start and held until they
 stop. The layout is timed with ``scan_en`` free, at the functional clock with a

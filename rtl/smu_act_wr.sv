@@ -21,11 +21,13 @@ module smu_act_wr (
   output logic [511:0]        bank_zero,
   input  logic [1:0]          bank_release,
   input  logic                scan_rd_en,
+  input  logic                scan_rd_request,
   input  logic                scan_rd_bank,
   input  logic [7:0]          scan_rd_addr,
   output logic [255:0]        scan_rd_data,
 
   // Activation buffer, bank k is macros 2k (low half) and 2k+1 (high half)
+  output logic [3:0]          sram_clock_enable,
   output logic [3:0]          sram_ce,
   output logic [3:0]          sram_we,
   output logic [31:0]         sram_addr,
@@ -127,12 +129,31 @@ module smu_act_wr (
   // WRITE STAGE
   assign word_zero = ~|in_data;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bank_zero <= '0;
-    end else if (in_valid) begin
-      bank_zero[{in_bank, in_addr}] <= word_zero;
+  // Zero bits in groups of 16 words, each behind a clock gate that opens only
+  // for a write into the group or for reset
+  for (genvar group = 0; group < 32; group++) begin : g_zero
+    logic        group_write;
+    logic        group_clk;
+    logic [15:0] group_q;
+
+    assign group_write = in_valid & ({in_bank, in_addr[7:4]} == 5'(group));
+
+    smu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_write | rst),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (rst) begin
+        group_q <= '0;
+      end else if (group_write) begin
+        group_q[in_addr[3:0]] <= word_zero;
+      end
     end
+
+    assign bank_zero[16*group +: 16] = group_q;
   end
 
   always_ff @(posedge clk) begin
@@ -160,7 +181,10 @@ module smu_act_wr (
     assign bank_write[bank] = in_valid & (in_bank == bank);
     assign bank_read[bank] = scan_rd_en & (scan_rd_bank == bank);
 
+    // The macros' clock gates take the scanner's early request, because the
+    // read decision itself follows the read data of the gated macros.
     for (genvar half = 0; half < 2; half++) begin : g_half
+      assign sram_clock_enable[2*bank+half] = bank_write[bank] | (scan_rd_request & (scan_rd_bank == bank));
       assign sram_ce[2*bank+half] = bank_write[bank] | bank_read[bank];
       assign sram_we[2*bank+half] = bank_write[bank];
       assign sram_addr[8*(2*bank+half) +: 8] = bank_write[bank] ? in_addr : scan_rd_addr;
@@ -185,6 +209,10 @@ module smu_act_wr (
   end
 
   // CHECKS
+  // Every write lands in its zero bit, so that no group's gate stays shut on one
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) in_valid |=> bank_zero[$past({in_bank, in_addr})] == $past(word_zero))
+    else $error("zero bit of word %0d of bank %0d not written", $past(in_addr), $past(in_bank));
+
   always_ff @(posedge clk) begin
     if (!rst) begin
       for (int bank = 0; bank < 2; bank++) begin
@@ -193,6 +221,8 @@ module smu_act_wr (
         assert (!(bank_write[bank] && bank_full[bank]))
           else $error("activation bank %0d written while full", bank);
       end
+      assert ((sram_ce & ~sram_clock_enable) == '0)
+        else $error("activation macro enabled behind a closed clock gate");
     end
   end
 

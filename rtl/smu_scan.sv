@@ -11,6 +11,7 @@ module smu_scan
   output logic [1:0]     bank_release,
 
   output logic           scan_rd_en,
+  output logic           scan_rd_request,   // registered state alone, high in every cycle with scan_rd_en
   output logic           scan_rd_bank,
   output logic [7:0]     scan_rd_addr,
   input  logic [255:0]   scan_rd_data,
@@ -150,6 +151,7 @@ module smu_scan
   assign wave_start = !wave_active & !drain_wait & bank_full[act_bank];
 
   assign scan_rd_en = read_word;
+  assign scan_rd_request = read_request;
   assign scan_rd_bank = act_bank;
   assign scan_rd_addr = {step, next_word};
 

@@ -1,6 +1,8 @@
 // Single-port 256-word by 128-bit SRAM behind the kit's macro.
 module smu_sram_256x128 (
   input  logic             clk,
+  input  logic             scan_en,
+  input  logic             clock_enable,   // high in every cycle with ce
   input  logic             ce,
   input  logic             we,
   input  logic [7:0]       addr,
@@ -8,8 +10,18 @@ module smu_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic mem_clk;
+
+  // The macro draws its clock pin's energy on every edge, with ce or without
+  smu_sram_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (mem_clk)
+  );
+
   fakeram_256x128 u_mem (
-    .clk     (clk),
+    .clk     (mem_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

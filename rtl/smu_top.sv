@@ -91,6 +91,7 @@ module smu_top
   logic                 scan_rd_bank;
   logic [7:0]           scan_rd_addr;
   logic [255:0]         scan_rd_data;
+  logic [3:0]           act_sram_clock_enable;
   logic [3:0]           act_sram_ce;
   logic [3:0]           act_sram_we;
   logic [31:0]          act_sram_addr;
@@ -278,9 +279,11 @@ module smu_top
     .bank_zero       (bank_zero),
     .bank_release    (bank_release),
     .scan_rd_en      (scan_rd_en),
+    .scan_rd_request (scan_rd_request),
     .scan_rd_bank    (scan_rd_bank),
     .scan_rd_addr    (scan_rd_addr),
     .scan_rd_data    (scan_rd_data),
+    .sram_clock_enable (act_sram_clock_enable),
     .sram_ce         (act_sram_ce),
     .sram_we         (act_sram_we),
     .sram_addr       (act_sram_addr),
@@ -291,8 +294,10 @@ module smu_top
   );
 
   smu_sram_256x128 u_act_sram_0 (
-    .clk   (clk),
-    .ce    (act_sram_ce[0]),
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (act_sram_clock_enable[0]),
+    .ce           (act_sram_ce[0]),
     .we    (act_sram_we[0]),
     .addr  (act_sram_addr[7:0]),
     .wdata (act_sram_wdata_low),
@@ -300,8 +305,10 @@ module smu_top
   );
 
   smu_sram_256x128 u_act_sram_1 (
-    .clk   (clk),
-    .ce    (act_sram_ce[1]),
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (act_sram_clock_enable[1]),
+    .ce           (act_sram_ce[1]),
     .we    (act_sram_we[1]),
     .addr  (act_sram_addr[15:8]),
     .wdata (act_sram_wdata_high),
@@ -309,8 +316,10 @@ module smu_top
   );
 
   smu_sram_256x128 u_act_sram_2 (
-    .clk   (clk),
-    .ce    (act_sram_ce[2]),
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (act_sram_clock_enable[2]),
+    .ce           (act_sram_ce[2]),
     .we    (act_sram_we[2]),
     .addr  (act_sram_addr[23:16]),
     .wdata (act_sram_wdata_low),
@@ -318,8 +327,10 @@ module smu_top
   );
 
   smu_sram_256x128 u_act_sram_3 (
-    .clk   (clk),
-    .ce    (act_sram_ce[3]),
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (act_sram_clock_enable[3]),
+    .ce           (act_sram_ce[3]),
     .we    (act_sram_we[3]),
     .addr  (act_sram_addr[31:24]),
     .wdata (act_sram_wdata_high),
@@ -385,8 +396,10 @@ module smu_top
   );
 
   smu_sram_256x128 u_wgt_sram_0 (
-    .clk   (clk),
-    .ce    (wgt_sram_ce),
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (wgt_sram_ce),
+    .ce           (wgt_sram_ce),
     .we    (wgt_sram_we),
     .addr  (wgt_sram_addr),
     .wdata (wgt_sram_wdata_even),
@@ -394,8 +407,10 @@ module smu_top
   );
 
   smu_sram_256x128 u_wgt_sram_1 (
-    .clk   (clk),
-    .ce    (wgt_sram_ce),
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (wgt_sram_ce),
+    .ce           (wgt_sram_ce),
     .we    (wgt_sram_we),
     .addr  (wgt_sram_addr),
     .wdata (wgt_sram_wdata_odd),
@@ -411,6 +426,7 @@ module smu_top
     .bank_zero      (bank_zero),
     .bank_release   (bank_release),
     .scan_rd_en     (scan_rd_en),
+    .scan_rd_request (scan_rd_request),
     .scan_rd_bank   (scan_rd_bank),
     .scan_rd_addr   (scan_rd_addr),
     .scan_rd_data   (scan_rd_data),
@@ -739,8 +755,10 @@ module smu_top
   );
 
   smu_sram_256x64 u_res_sram_0 (
-    .clk   (clk),
-    .ce    (res_sram_ce),
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (res_sram_ce),
+    .ce           (res_sram_ce),
     .we    (res_sram_we),
     .addr  (res_sram_addr),
     .wdata (res_sram_wdata_low),
@@ -748,8 +766,10 @@ module smu_top
   );
 
   smu_sram_256x64 u_res_sram_1 (
-    .clk   (clk),
-    .ce    (res_sram_ce),
+    .clk          (clk),
+    .scan_en      (scan_en),
+    .clock_enable (res_sram_ce),
+    .ce           (res_sram_ce),
     .we    (res_sram_we),
     .addr  (res_sram_addr),
     .wdata (res_sram_wdata_high),
