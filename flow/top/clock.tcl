@@ -10,29 +10,35 @@ proc view_clock_insertion {liberty} {
     return $insertion
 }
 
-# The SRAMs' clock pins, taken off their net while the tree is built. The tree
-# builder would otherwise put them on the tiles' macro tree, which is clocked a
-# tile's insertion ahead of the flops.
+# The clock pins of the SRAMs' clock gates, taken off their net while the tree is
+# built. The tree builder would otherwise put them on the tiles' macro tree, which
+# is clocked a tile's insertion ahead of the flops. Each SRAM's clock pin stays on
+# its gate's output.
 proc detach_sram_clocks {} {
     global sram_masters
     set pins {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] in $sram_masters} {
-            set pin [$inst findITerm clk]
-            lappend pins [list $pin [[$pin getNet] getName]]
-            $pin disconnect
+        if {[[$inst getMaster] getName] ni $sram_masters} {
+            continue
         }
+        set driver [net_driver [[$inst findITerm clk] getNet]]
+        if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            error "the clock of [$inst getName] comes through no clock gate"
+        }
+        set pin [[$driver getInst] findITerm CLK]
+        lappend pins [list $pin [[$pin getNet] getName] [$inst findITerm clk]]
+        $pin disconnect
     }
     return $pins
 }
 
-# Each SRAM clock pin gets a buffer of its own beside it, fed from the net ahead
-# of the leaf buffer of the register tree nearest to it, so that it is clocked
-# with the flops in front of its pins. An SRAM clock pin loads a leaf net as much
-# as twenty flops and would slow their edges. Only the buffers under the SRAMs'
-# own clock net are followed: a leaf behind a clock gate would stop the SRAM's
-# clock. An SRAM that matches a pattern of leads is fed that many levels further
-# up the tree, and so is clocked that many buffer stages early.
+# Each SRAM clock gate moves to its SRAM's clock pin and is fed from the net ahead
+# of the leaf buffer of the register tree nearest to that pin, so that the SRAM is
+# clocked with the flops in front of its pins. The gate takes a leaf buffer's
+# place, with about a leaf buffer's delay at both corners. A gate that matches a pattern of leads is fed
+# that many levels further up the tree, and so is clocked that many buffer stages
+# early. Only the buffers under the root's own clock net are followed: a leaf
+# behind a clock gate would stop the SRAM's clock.
 proc attach_sram_clocks {pins leads} {
     set block [ord::get_db_block]
     set root [$block findNet [lindex $pins 0 1]]
@@ -60,8 +66,8 @@ proc attach_sram_clocks {pins leads} {
     }
     set dbu [$block getDbUnitsPerMicron]
     foreach entry $pins {
-        lassign $entry pin root_name
-        lassign [$pin getAvgXY] found x y
+        lassign $entry pin root_name sram_pin
+        lassign [$sram_pin getAvgXY] found x y
         set nearest ""
         set best 1e30
         foreach leaf $leaves {
@@ -90,9 +96,8 @@ proc attach_sram_clocks {pins leads} {
             set feed [dict get $parents [$feed getName]]
         }
         $pin connect $feed
-        insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins [get_pins $name/[[$pin getMTerm] getName]] \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        puts [format "clock: %s beside a leaf buffer %.1f um from it, [[$nearest getMaster] getName], %d stages early" \
+        [$pin getInst] setLocation $x $y
+        puts [format "clock: %s fed beside a leaf buffer %.1f um from it, [[$nearest getMaster] getName], %d stages early" \
             $name [expr {$best / $dbu}] $levels]
     }
 }
