@@ -43,6 +43,10 @@ set clock_wire_layer M5                 ;# the tree's estimate, as the clock rou
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 25
+# Leaf clusters up to the buffers' own limit, since the tree's buffers drew about
+# half of its power on the workload
+set clock_cluster_size 64               ;# sinks under one leaf buffer
+set clock_cluster_diameter 100          ;# microns
 set setup_margin 10
 set hold_setup_kept 60                  ;# hold repair takes no path's setup slack below this
 set hold_margin 10                      ;# flat timing at the top reads hold inside the tile a few ps worse

@@ -32,7 +32,8 @@ if {$tile_insertion_ss < $tile_insertion_least} {
 set sram_clock_pins [detach_sram_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 attach_sram_clocks $sram_clock_pins $sram_clock_leads
 set_propagated_clock [all_clocks]
 report_cts -out_file $results/4_cts.tree.txt

@@ -57,6 +57,10 @@ set clock_wire_layer M5                 ;# the tree's estimate, as its long wire
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx12f_ASAP7_75t_SL
 set clock_max_skew 25
+# Leaf clusters up to the buffers' own limit, since the tree's buffers drew about
+# half of its power on the workload
+set clock_cluster_size 64               ;# sinks under one leaf buffer
+set clock_cluster_diameter 100          ;# microns
 set tile_insertion_least 50             ;# a tile view with less carries no tree
 # The weight and result SRAMs are clocked two stages ahead of their write flops,
 # which cuts the hold padding on their data pins. Their input paths had 166 ps and
