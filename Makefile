@@ -245,6 +245,37 @@ regfile-report: $(TILE)/final.odb
 	    || (tail -20 $(TILE)/regfile.log; false)
 	@grep "^figure:" $(TILE)/regfile.log
 
+# POWER BREAKDOWN
+# Power of each level by unit and by cell class, gate-open shares and the issue
+# broadcast, from the netlist, power table and activity of its sign-off run.
+.PHONY: power-breakdown
+POWER_OUT := $(BUILD)/power
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	python3 scripts/power_breakdown.py --level smu_tile --signoff $(BUILD)/signoff/smu_tile \
+	    --netlist $(BUILD)/smu_tile/final.v --limits signoff/smu_tile.limits.toml --out $(POWER_OUT)/smu_tile.txt
+	python3 scripts/power_breakdown.py --level smu_top --signoff $(BUILD)/signoff/smu_top \
+	    --netlist $(BUILD)/smu_top/final.v --limits signoff/smu_top.limits.toml \
+	    --tile-report $(BUILD)/signoff/smu_tile/report.json --out $(POWER_OUT)/smu_top.txt
+
+# POWER ESTIMATE
+# A stage's database at the typical corner with the workload activity of the last
+# sign-off run, to judge a change before routing. Cells that the stage added or
+# renamed since that run take the activity that the timer propagates. It counts
+# the level's own cells; the SRAMs' and tiles' power come from the sign-off.
+.PHONY: power-estimate-tile power-estimate-top
+POWER_STAGE ?= 4_cts
+power-estimate-tile power-estimate-top: export POWER_STAGE := $(POWER_STAGE)
+power-estimate-tile: export POWER_ACTIVITY = $(abspath $(BUILD))/signoff/smu_tile/activity/activity.tcl
+power-estimate-top: export POWER_ACTIVITY = $(abspath $(BUILD))/signoff/smu_top/activity/activity.tcl
+power-estimate-top: export TILE_LIB_TYPICAL = $(abspath $(BUILD))/smu_tile/smu_tile_tt.lib
+power-estimate-tile:
+	$(call layout_stage,scripts/power_estimate.tcl,$(TILE),$(POWER_STAGE)_power)
+	@grep -A10 "^Group" $(TILE)/$(POWER_STAGE).power.txt
+power-estimate-top:
+	$(call layout_stage,scripts/power_estimate.tcl,$(BUILD)/smu_top,$(POWER_STAGE)_power)
+	@grep -A10 "^Group" $(BUILD)/smu_top/$(POWER_STAGE).power.txt
+
 # SUPPLY POINTS
 # The top's sign-off configuration carries the feed points that its grid stage
 # writes. make supply-points copies them in, and the sign-off stops while they
@@ -335,7 +366,8 @@ signoff:
 	$(MAKE) final-tile views-tile final-top || failed="$$failed layout"; \
 	signoff run signoff/smu_tile.toml --record || failed="$$failed smu_tile"; \
 	{ $(MAKE) check-supply-points && signoff run signoff/smu_top.toml --record; } || failed="$$failed smu_top"; \
-	for step in check-tile check-top flat-timing clock-figures hold-cells regfile-report reset-sim scan-sim-routed handoff; do \
+	for step in check-tile check-top flat-timing clock-figures hold-cells regfile-report power-breakdown reset-sim \
+	    scan-sim-routed handoff; do \
 	    $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed in:$$failed"; false; }
