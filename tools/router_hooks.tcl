@@ -8,3 +8,9 @@ proc extract_for_timing {rules} {
 proc count_wiring_faults {} {
     return [check_wiring]
 }
+
+# Repair keeps the buffer of every port, resized or not, and builds no logic
+# across it. The setting stays with the design through the later stages.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}
