@@ -25,3 +25,28 @@ proc check_top_constraints {report} {
     }
     puts "check: ports that drive nothing are left out of $report"
 }
+
+# Ports whose net meets a cell other than a buffer
+proc bare_ports {} {
+    set bare {}
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            if {![regexp {^(BUF|HB)} [[[$term getInst] getMaster] getName]]} {
+                lappend bare [$port getName]
+                break
+            }
+        }
+    }
+    return $bare
+}
+
+proc check_port_buffers {} {
+    set bare [bare_ports]
+    if {[llength $bare] > 0} {
+        error "ports without a buffer of their own: $bare"
+    }
+}

@@ -22,6 +22,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 check_supplies {VDD VSS}
+check_port_buffers
 drt::check_drc -output_file $results/final.drc.rpt
 set markers [count_route_markers $results/final.drc.rpt]
 if {$markers > 0} {

@@ -13,6 +13,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PORT BUFFERS AND DESIGN REPAIR
+# Repair rebuilt the logic behind some command inputs with their buffers in it,
+# which left those ports without one. Every stage after this keeps them.
+keep_port_buffers
 buffer_ports
 estimate_parasitics -placement
 repair_design
