@@ -56,3 +56,9 @@ name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# RELEASE 1.1 POWER GOAL
+# Ten percent under release 1.0's 9.44 mW on the same workload
+[[goal]]
+figure = "power_mw"
+max = 8.50

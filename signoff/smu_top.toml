@@ -91,6 +91,12 @@ scheme = "other"
 from = ["rst_n"]
 reason = "the synchronizer asserts the compute reset at once through its clear, as the specification requires for the ready outputs (review finding E3); the synchronous resets that it feeds stay asserted for at least two clk edges, so a register that goes metastable at the first edge is cleared at the next, and the release is synchronized"
 
+# RELEASE 1.1 POWER GOAL
+# Ten percent under release 1.0's 145.7 mW on the same workload, the tiles included
+[[goal]]
+figure = "power_mw"
+max = 131.1
+
 # SUPPLY POINTS
 # The bumps' landing pads join the M9 straps at these points. This part is
 # written by scripts/supply_points.py from 2_2_supply_points.txt, which the grid stage
