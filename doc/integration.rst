@@ -106,8 +106,8 @@ Port timing
 The port budgets outside the macro are those of the specification, section
 Budgets. They are measured against the mean clock arrival at the macro's
 registers and assume a ``BUFx4_ASAP7_75t_R`` driving each input and a 10 fF load
-on each output. That arrival is 331.0 ps after the edge at the ``clk`` pin at SS
-and 216.4 ps at FF, without derates. Against the ``clk`` pin, an input with a
+on each output. That arrival is 348.0 ps after the edge at the ``clk`` pin at SS
+and 222.5 ps at FF, without derates. Against the ``clk`` pin, an input with a
 budget of B ps outside may change no earlier than the arrival and must be valid
 B ps after it, and an output is valid B ps before the arrival of the next edge.
 
@@ -121,20 +121,20 @@ B ps after it, and an output is valid B ps before the arrival of the next edge.
      - Earliest input change at the pin, FF
    * - ``act_*``, ``wgt_*``
      - 520 ps
-     - 851 ps
-     - 216 ps
+     - 868 ps
+     - 222 ps
    * - ``res_*``
      - 425 ps
-     - 756 ps
-     - 216 ps
+     - 773 ps
+     - 222 ps
    * - ``cmd_*``
      - 375 ps
-     - 706 ps
-     - 216 ps
+     - 723 ps
+     - 222 ps
    * - ``scan_in``, ``scan_out`` in functional mode
      - 94 ps
-     - 425 ps
-     - 216 ps
+     - 442 ps
+     - 222 ps
    * - APB, against ``pclk``
      - 5,000 ps
      - 5,000 ps plus the ``pclk`` arrival
@@ -172,18 +172,19 @@ the macro ``pclk`` has a small separate tree.
    * - Figure
      - Value
    * - ``clk`` insertion at SS, pin to registers
-     - 296.3 to 379.9 ps with the late derate (limit 595 ps), flat over both levels
+     - 313.7 to 407.9 ps with the late derate (limit 595 ps), flat over both levels
        (``make clock-figures``)
    * - ``clk`` mean arrival at the registers, no derate
-     - 331.0 ps at SS and 216.4 ps at FF (the flow's final report)
+     - 348.0 ps at SS and 222.5 ps at FF (the flow's final report)
    * - ``clk`` insertion at FF
-     - 218.4 to 245.1 ps at the top's flops and 195.1 to 236.6 ps at the SRAMs,
+     - 227.1 to 252.5 ps at the top's flops and 198.3 to 257.1 ps at the SRAMs,
        with the late derate (the flow's final report)
    * - ``clk`` skew over all registers and SRAMs
-     - 83.6 ps at SS (limit 100 ps), set by the weight and result SRAMs, which
-       are clocked two stages early; 60.6 ps over the flops alone
+     - 94.2 ps at SS (limit 100 ps), between the weight and result SRAMs,
+       clocked two stages early, and the activation SRAMs behind their clock
+       gates; 30.3 ps over the top's flops alone
    * - ``pclk`` insertion at SS
-     - 100.6 to 102.6 ps
+     - 106.1 to 108.4 ps
 
 Reset
 =====
@@ -254,21 +255,21 @@ the pads adds to the macro's and must be budgeted by the integrator.
    * - Figure
      - Value
    * - Eight SRAMs
-     - 53.7 mW together, their Liberty power and the requirements' 4.0 and
+     - 42.5 mW together, their Liberty power behind their clock gates and the requirements' 4.0 and
        2.5 mW a macro (estimate)
    * - Eight tiles
-     - 75.6 mW (9.44 mW each, the tile's sign-off on its workload at TT)
+     - 74.2 mW (9.28 mW each, the tile's sign-off on its workload at TT)
    * - Whole macro
-     - 145.7 mW on the sustained workload at TT, tiles and SRAMs included
+     - 132.3 mW on the sustained workload at TT, tiles and SRAMs included
        (estimate, through the SRAMs)
    * - The top's own cells
-     - 16.4 mW, of it 1.14 mW leakage and 3.25 mW in the clock tree
+     - 16.0 mW, of it 0.63 mW leakage and 2.73 mW in the clock tree
    * - M9 strap positions
      - Every 6 um, VDD centred at x = 8.16 to 440.16 um (73 straps) and VSS
        at x = 5.16 to 443.16 um (74 straps), each 1.76 um wide and running
        from y = 2.151 to 244.899 um
    * - Worst static drop on VDD and VSS
-     - top 1.48% and 1.81%, tile 0.28% (limit 3% for the two together;
+     - top 1.45% and 1.77%, tile 0.30% (limit 3% for the two together;
        estimate, through the SRAMs)
 
 Placing 144 copies

@@ -1,4 +1,90 @@
+========
+Releases
+========
+
+Release 1.1
 ===========
+
+Release 1.1 of Gaiban-SMU is commit 8f8509b, a power release at the clock,
+outline, limits and function of release 1.0. ``make signoff`` from a clean
+checkout at 8f8509b (74 minutes on 15 cores) rebuilt both levels; every
+sign-off check passed at both levels but the release's own power goals, so
+the verdicts are SIGNOFF OPEN, and our own checks passed. ``signoff run
+--release`` fails at both levels on the open goals. The hand-off views are
+built as for release 1.0 and the view check passed.
+
+What changed
+------------
+
+- A clock gate (``ICGx5``) in front of each SRAM, open with ``ce_in`` at the
+  weight and result SRAMs and with a write or the scanner's early read request
+  at the activation SRAMs (design review rows P1 to P6).
+- The activation writer's 512 zero bits in 32 groups behind clock gates
+  (rows P7 to P9), with an assertion that every write lands.
+- Leaf clusters of up to 64 sinks in both clock trees.
+- Every top port keeps its buffer through repair, and the final stage stops on
+  a port without one; scan chain ends are traced from the scan outputs.
+- ``make power-breakdown`` and ``make power-estimate-tile``/``-top``.
+
+Power before and after
+----------------------
+
+On the same workload at the typical corner (run record on power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0 (mW)
+     - Release 1.1 (mW)
+   * - Tile
+     - 9.444
+     - 9.281
+   * - Tile clock tree, registers, logic
+     - 1.233, 2.535, 4.717
+     - 1.117, 2.552, 4.779
+   * - Eight tiles
+     - 75.55
+     - 74.25
+   * - SRAMs, Liberty
+     - 24.68
+     - 13.52
+   * - SRAMs, fixed figures
+     - 29.00
+     - 29.00
+   * - Top clock tree, registers, repair buffers
+     - 3.19, 4.90, 4.95
+     - 2.73, 4.25, 5.13
+   * - Activation writer
+     - 2.15
+     - 1.52
+   * - Macro
+     - 145.67
+     - 132.26
+
+The goals were 8.50 mW for the tile and 131.1 mW for the macro; both stand
+open in ``signoff/pending``.
+
+Figures that moved
+------------------
+
+From ``make signoff`` at 8f8509b: tile setup +28.4 ps and hold +11.7 ps, top
+setup +53.2 ps and hold +13.3 ps; flat setup +23.0 ps and hold +16.2 ps at SS,
+hold +10.0 ps at FF; insertion 313.7 to 407.9 ps and skew 94.2 ps (limit 100);
+SLVT 9.0% at both levels; drop 0.30% in the tile, 1.45% and 1.77% at the top;
+254,318 routed cells; 7,689 hold cells. DRC: with six further draws on the tile
+and ten on the top, the runs saw 78 of the tile's 88 windows (89%) and 800 of
+the top's 1,125 (71%), with no marker outside the stock classes; both fall
+short of the 90% aimed at.
+
+What failed, and what was not checked
+-------------------------------------
+
+The failures on the way are in the run record on power. Beyond release 1.0's
+list below, the SRAM saving rests on the kit's abstract SRAM model and is an
+estimate, glitch power is not counted, and the remaining DRC windows were not
+drawn.
+
 Release 1.0
 ===========
 
@@ -12,7 +98,7 @@ documents and the target that draws further DRC windows, and change no stage of
 the flow.
 
 Hand-off views
-==============
+--------------
 
 ``make handoff`` writes the views of both levels under ``build/handoff`` from
 the signed-off databases and checks that they agree.
@@ -56,7 +142,7 @@ the signed-off databases and checks that they agree.
 pin order to the same ports and directions and the LEF's size to the die's.
 
 Figures against the targets
-===========================
+---------------------------
 
 From ``make signoff`` at 4f28bac unless named otherwise.
 
@@ -121,7 +207,7 @@ From ``make signoff`` at 4f28bac unless named otherwise.
        225 of the top's 1,125 a run
 
 Known weaknesses
-================
+----------------
 
 - Three mutants survive, two at the top and one in the tile, which no test at
   the ports can see (run record on the testbench).
@@ -129,7 +215,7 @@ Known weaknesses
   figure through an SRAM is an estimate, and the GDS has no SRAM layout.
 - The sign-off's DRC samples windows of each die. The whole run and four further
   draws on each level saw 74 of the tile's 88 windows (84%) and 564 of the top's
-  1,125 (50%), all without a marker outside the stock classes; the release runs
+  1,125 (50%) on release 1.0, all without a marker outside the stock classes; the release runs
   drew the first run's windows again (run record on the release runs).
 - Registers behind the stream inputs still carry hold cells: their budgets allow
   no hold time at the mean clock arrival, and they are clocked after it (run
@@ -143,7 +229,7 @@ Known weaknesses
   area).
 
 Not checked
-===========
+-----------
 
 - LVS at device level: the kit has no LVS deck, so sign-off traced the GDS's
   metal and vias to the cells' pins.

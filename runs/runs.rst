@@ -267,3 +267,27 @@ Routing and sign-off
      - 110,141
      - -
      - Release runs; release_smu_tile.txt, release_smu_top.txt
+   * - make signoff from a clean checkout, release 1.1
+     - 8f8509b
+     - both
+     - SIGNOFF OPEN at both levels (power goals); tile 9.28 mW, top 132.26 mW
+     - tile +28.4, top +53.2
+     - 0
+     - tile +11.7, top +13.3
+     - 0
+     - 0
+     - 110,141
+     - 31,000
+     - Power on the workload; signoff_smu_tile.txt, signoff_smu_top.txt
+   * - release runs and DRC draws, release 1.1
+     - 8f8509b
+     - both
+     - signoff run --release: SIGNOFF FAIL at both levels on the open goals; DRC draws saw 78 of 88 and 800 of 1,125 windows
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 110,141
+     - -
+     - Power on the workload; release_smu_tile.txt, release_smu_top.txt

@@ -1,0 +1,350 @@
+Power on the workload: breakdown of release 1.0 and the fixes of release 1.1
+============================================================================
+
+Release 1.0 (commit 4f28bac) draws 145.7 mW at the typical corner on the
+testbench's workload, in the sign-off's power run of ``make signoff``. This
+record takes that figure apart by unit and by class of cell, ranks the causes,
+and follows each fix from the clock tree stage, judged with the workload's
+activity, to the sign-off of release 1.1. Clock, outline, limits and function
+are those of release 1.0.
+
+How the sign-off counts the macro
+---------------------------------
+
+``make power-breakdown`` (``scripts/power_breakdown.py``) reads the sign-off
+run's own table of instance power, its activity file and the routed netlist,
+and gives every first-level unit and every class of cell. Its parts matched the
+sign-off's ``power_mw`` of release 1.0 exactly: 9.444 mW for the tile and
+145.670 mW for the top. The top's figure is made of three parts:
+
+- 41.1 mW of the top's own instances, the eight SRAMs among them at their
+  Liberty power (24.7 mW);
+- the eight tiles at the 9.444 mW of the tile's own run (75.6 mW);
+- the specification's fixed figure for each SRAM (4 mW a 256x128, 2.5 mW a
+  256x64, 29.0 mW in all), which the sign-off adds to each SRAM's Liberty
+  power.
+
+The top's own logic is therefore 16.4 mW (11% of the macro for 13% of its
+cells), and the SRAMs count 53.7 mW, 29.0 of it fixed. The requirements give the
+fixed figures for the drop analysis. With the limits as locked, every SRAM is
+counted twice over, once by its Liberty model and once by the fixed figure;
+this stands in ``signoff/pending`` as a row of our own, and no limit was
+changed.
+
+Release 1.0 by unit and class
+-----------------------------
+
+From the sign-off run of ``make signoff`` at 4f28bac (mW at the typical
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - smu_tile unit
+     - Power
+     - Share
+   * - Accumulator file ``u_acc``
+     - 2.462
+     - 26.1%
+   * - Lanes 0 to 3 (each)
+     - 0.940 to 0.949
+     - 10.0%
+   * - Lane 4
+     - 0.693
+     - 7.3%
+   * - Clock tree
+     - 1.233
+     - 13.1%
+   * - Pin registers and their gates
+     - 0.644
+     - 6.8%
+   * - Weight file ``u_wrf``
+     - 0.639
+     - 6.8%
+
+By class the tile is 4.72 mW of logic, 2.54 mW of registers (2.18 of it their
+internal power, mostly the clock pin), 1.23 mW of clock tree, 0.60 mW of
+repair buffers and 0.07 mW of clock gates. Leakage is 0.06 mW, 0.7%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - smu_top part
+     - Power
+     - Share
+   * - Tiles, 8 x 9.444
+     - 75.55
+     - 51.9%
+   * - SRAMs, fixed figures
+     - 29.00
+     - 19.9%
+   * - SRAMs, Liberty (2.85 mW clock pin each)
+     - 24.68
+     - 16.9%
+   * - Repair buffers, mostly ``load_slew`` on the broadcast
+     - 4.95
+     - 3.4%
+   * - Registers
+     - 4.90
+     - 3.4%
+   * - Clock tree
+     - 3.19
+     - 2.2%
+   * - Logic, port buffers, hold cells, clock gates
+     - 3.41
+     - 2.3%
+
+By unit, the top's own logic is led by the scheduler (3.48 mW), the two
+feeder bands (2.64 and 2.66 mW, two thirds of it the switching of the
+broadcast wires) and the activation writer (2.15 mW).
+
+Clock gates and the broadcast
+-----------------------------
+
+The share of cycles that each group of clock gates opens, from the sign-off's
+activity of the workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Open
+   * - Tile accumulator rows
+     - 16
+     - 0.212 each
+   * - Tile weight banks (one gate a pair)
+     - 32
+     - 0.026 each
+   * - Tile issue registers and lane stages
+     - 15
+     - 0.498 to 0.693
+   * - Tile weight load register
+     - 1
+     - 0.597
+   * - Top feeders, issue copy
+     - 2
+     - 0.693
+   * - Top feeders, weight load
+     - 8
+     - 0.597
+   * - Top feeders, drained rows
+     - 8
+     - 0.055
+   * - Top stream registers (activation input, loader pair)
+     - 2
+     - 0.597
+   * - Top weight writer
+     - 2
+     - 0.038
+   * - Top scheduler window slots and lane registers
+     - 21
+     - 0.162 to 0.693
+
+The broadcast carries 16.00 toggles of ``iss_act`` for each issued block at
+every tile (425,928 toggles for 26,624 blocks a tile), and 64.6% of the lane
+slots carry a block over the whole run. The issue registers already hold their
+value in empty slots. From the testbench's measured steady-state step times at
+five lanes, a dense step (25.62 cycles for 128 blocks) leaves 0.1% of its slots
+empty, and a half-zero step (16.00 cycles for 64 blocks) leaves 20.0% empty,
+with the zeros scattered and grouped alike. The slots lost over the whole run
+are the drains and the starts of waves.
+
+Causes, ranked
+--------------
+
+1. The SRAMs' clock pins: 22.8 mW of internal power that the macro's model
+   charges on every edge, ce_in or not, while the SRAMs are enabled in 57% (the
+   activation SRAMs), 62% (weight) and 19% (result) of the cycles.
+2. Free-running registers that hold their value: the activation writer's 512
+   zero bits (0.66 mW, 1.29 uW each) are the largest group.
+3. The clock trees: their buffers draw about half of each tree's power.
+4. Inside the tile, the lanes' reduction logic (0.57 mW a lane) and the
+   accumulator's ports (0.96 mW), which are the function itself at the
+   workload's occupancy.
+
+Glitches are not counted by the sign-off, whose activity comes from a run
+without cell delays, so the compressor trees' glitching was not pursued.
+Leakage is under 1.2% at both levels at the typical corner, so threshold swaps
+can gain little.
+
+Fixes and trials
+----------------
+
+Each was judged at the clock tree stage with ``make power-estimate-tile`` or
+``make power-estimate-top`` (the typical corner with the last sign-off run's
+activity, placement parasitics), and then on the routed layout in the
+sign-off's power run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Level
+     - Before
+     - After
+     - Kept
+   * - Clock gate in front of each SRAM (review rows P1 to P6): enable ce_in at
+       the weight and result SRAMs, write or early read request at the
+       activation SRAMs
+     - top, routed, sign-off power
+     - 24.68 mW of SRAM Liberty power
+     - 13.51 mW
+     - yes
+   * - Zero bits in 32 gated groups (review rows P7 to P9)
+     - top, routed, sign-off power
+     - activation writer 2.15 mW
+     - 1.51 mW
+     - yes
+   * - Both together
+     - top, routed, sign-off power, release 1.0 tiles
+     - 145.67 mW
+     - 133.73 mW
+     - yes
+   * - Leaf clusters of up to 64 sinks within 100 um
+     - tile, tree stage
+     - clock 1.33, total 9.56 mW
+     - clock 1.22, total 9.47 mW
+     - yes
+   * - The same
+     - top, tree stage
+     - clock 3.32, own cells 14.81 mW
+     - clock 2.59, own cells 13.96 mW
+     - yes
+   * - Clusters of 30, 40 and 48 sinks
+     - tile and top, tree stage
+     - as above
+     - clock 1.36 and 1.29 mW (tile), 3.24 mW (top)
+     - no
+   * - LVT clock tree buffers in place of SLVT
+     - tile, tree stage
+     - total 9.56 mW, insertion 197 ps
+     - total 9.60 mW, insertion 224 ps
+     - no
+   * - Power recovery after the tree (downsizing and threshold swaps on paths
+       with setup slack, keeping the 10 ps setup margin)
+     - tile, tree stage
+     - total 9.56 mW, setup +28.6 ps
+     - total 9.52 mW, setup +24.6 ps
+     - no
+
+The power recovery resized 1,859 cells (945 of them to another threshold) for
+0.4% of the tile's power and 4 ps of setup. It works on area and leakage, and
+at the typical corner leakage is 0.7% of the tile, so it was left out.
+
+The SRAM gates
+--------------
+
+The first placement left two activation SRAMs' gates 34 and 47 um from their
+SRAM's clock pin, which took 74 and 83 ps to it at the slow corner; the tree
+stage now moves each gate to its pin and feeds it where the SRAM's own buffer
+stood, and they take 56 to 60 ps. The review (row P2) found that the scanner's
+read decision follows the activation SRAMs' own read data, so a gate enabled by
+ce_in would time against itself; those gates open on a write or the scanner's
+early request, and are open 66.6% and 58.7% of the cycles against ce_in's
+57.5% and 51.2%. The excess costs about 0.9 mW.
+
+Results of release 1.1
+----------------------
+
+From ``make signoff`` from a clean checkout at commit 8f8509b (74 minutes on
+15 cores), the sign-off's power run at the typical corner on the same workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Change
+   * - Tile, ``power_mw``
+     - 9.444
+     - 9.281
+     - -1.7%
+   * - Tile clock tree
+     - 1.233
+     - 1.117
+     - -0.116
+   * - Tile registers, logic, repair buffers
+     - 2.535, 4.717, 0.601
+     - 2.552, 4.779, 0.609
+     - within 0.1
+   * - Top, ``power_mw`` with the tiles
+     - 145.670
+     - 132.262
+     - -9.2%
+   * - Tiles, 8 copies
+     - 75.552
+     - 74.249
+     - -1.303
+   * - SRAMs, Liberty
+     - 24.679
+     - 13.524
+     - -11.155
+   * - SRAMs, fixed figures
+     - 29.000
+     - 29.000
+     - 0
+   * - Top clock tree
+     - 3.188
+     - 2.725
+     - -0.463
+   * - Activation writer
+     - 2.150
+     - 1.523
+     - -0.627
+   * - Top registers, logic, repair buffers
+     - 4.896, 2.433, 4.947
+     - 4.253, 2.349, 5.134
+     - -0.540 together
+
+The SRAM gates open in 66.6% and 58.7% (activation), 62.1% (weight) and
+19.4% (result) of the cycles, and the zero-bit groups in 1.9% to 3.2% each.
+Leakage is 0.07 mW in the tile and 1.66 mW in the top, the SRAMs' 1.03 mW of
+it. Every other requirement held in the same run: tile setup +28.4 ps and hold
++11.7 ps, top setup +53.2 ps and hold +13.3 ps, flat setup +23.0 ps and hold
++16.2 ps at SS and +10.0 ps at FF, insertion 313.7 to 407.9 ps and skew
+94.2 ps over every flop and SRAM (limit 100), SLVT 9.0% at both levels, drop
+0.30% in the tile and 1.45% (VDD) and 1.77% (VSS) at the top. The skew rose
+from 83.6 ps: the activation SRAMs' gates clock them up to 28 ps later than
+their buffers did.
+
+Not reached, and why
+--------------------
+
+Both goals are missed and stand in ``signoff/pending``. The tile is at 9.28 mW
+against 8.50 and the top at 132.3 mW against 131.1.
+
+- Tile. Three attempts at the clock tree and the flow gave 1.7%. What remains
+  is the function at the workload's occupancy: the lanes' reduction logic
+  (0.57 mW a lane), the accumulator's ports (0.96 mW), the pipeline registers
+  that the issue gates already clock only for valid blocks, and the weight
+  loads, which open the load register's gate in 60% of the cycles because a
+  step's weights are loaded during the step before. A further clock slew aim
+  on the tree (45 ps) gave 0.05 mW at the tree stage, within the noise of one
+  placement. The next candidate is a radix-4 recoded multiplier in the lanes,
+  which would halve the partial-product rows and drop a compressor level
+  before the carry-save register; it is a change of architecture and needs its
+  review first. Isolating the accumulator's idle ports would save about
+  0.1 mW by our estimate.
+- Top. 9.2% against 10%. Of the 132.3 mW, 74.2 mW are the tiles and 29.0 mW
+  the SRAMs' fixed figures. The activation SRAMs' early enable opens their
+  gates in about 9 points of the cycles more than ce_in, about 0.9 mW, and a
+  tighter registered enable would need the read decision a cycle earlier.
+  The same tighter slew aim on the top's tree cost 0.27 mW and was dropped.
+
+What failed on the way
+----------------------
+
+- The tile's testbench did not build in the first sign-off run: the tile's
+  bench files, which are the top's RTL, lacked the SRAM gate's wrapper, so its
+  cell had no model. The design list of the tile's bench now holds it.
+- The tree stage stopped once on a chain that reached no scan output: the top's
+  placement repair had replaced a buffer that the first stitching put in front
+  of a scan output. Chain ends are now traced from the ports.
+- The top's sign-off failed its electrical check on two command inputs whose
+  buffers repair had built into logic. Putting buffers back after placement
+  did not hold through the later repairs (five ports at the final stage); the
+  flow now keeps every port's buffer and stops on a port without one.
+- ``signoff run --release`` fails at both levels, on the open power goals and,
+  at the top, on the tile's open verdict.

@@ -14,15 +14,23 @@ the release note are in `doc/`. The run records are in `runs/`.
 
 ## Status
 
-Release 1.0 is commit 4f28bac. Both levels are signed off: one run of
-`make signoff` from a clean checkout at commit 4f28bac rebuilt both levels
-to GDS and gave SIGNOFF PASS for `smu_tile` and for `smu_top`
-(`runs/signoff_smu_tile.txt`, `runs/signoff_smu_top.txt`), and our own checks
-in the same run passed. `signoff run --release` passed on both levels
-afterwards. `signoff/pending` is empty. The RTL is frozen at commit 4916ef2.
-`doc/release.rst` lists the hand-off views, the figures against every target,
-the known weaknesses and what was not checked: LVS at device level (the kit
-has no deck), antenna rules (the kit has none), crosstalk, electromigration
+Release 1.1 is commit 8f8509b, a power release at the clock, outline and
+targets of release 1.0 (commit 4f28bac, the previous release). It gates the
+clock of each SRAM and of the activation writer's zero bits, and clusters the
+clock trees' leaves. On the workload the tile draws 9.28 mW (9.44 in 1.0) and
+the macro 132.3 mW (145.7); the release's own goals of 8.50 and 131.1 mW are
+missed and stand in `signoff/pending` with their causes (run record on power).
+
+One run of `make signoff` from a clean checkout at commit 8f8509b rebuilt both
+levels to GDS. Every check of the sign-off passed at both levels but the power
+goals, so the verdicts are SIGNOFF OPEN for `smu_tile` and `smu_top`
+(`runs/signoff_smu_tile.txt`, `runs/signoff_smu_top.txt`); our own checks in
+the same run passed. `signoff run --release` fails at both levels on the open
+goals (`runs/release_smu_tile.txt`, `runs/release_smu_top.txt`). Release 1.0
+remains the last release signed off with SIGNOFF PASS. `doc/release.rst` gives
+both releases: the changes, the hand-off views, the figures against every
+target, the known weaknesses and what was not checked: LVS at device level (the
+kit has no deck), antenna rules (the kit has none), crosstalk, electromigration
 and dynamic drop, the SRAMs beyond their typical models, and DRC on abutted
 copies.
 
@@ -31,26 +39,25 @@ Figures below are from the run named, as the run records in `runs/` say
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock at SS with 5% OCV and 28 ps uncertainty | 943 ps | signed off: tile setup +31.7 ps, hold +10.5 ps; top setup +58.0 ps, hold +13.1 ps (worst over SS, TT and FF) | `make signoff` at 4f28bac |
+| Clock at SS with 5% OCV and 28 ps uncertainty | 943 ps | every check passed: tile setup +28.4 ps, hold +11.7 ps; top setup +53.2 ps, hold +13.3 ps (worst over SS, TT and FF) | `make signoff` at 8f8509b |
 | Dense step time x L / 128 | at most 1.01 | 1.001 (25.62 cycles at L = 5) | testbench run `workload` |
 | Half-zero step | recorded | 16.00 cycles | testbench run `workload` |
 | Weight-loading dense step | 32 cycles | 32.00 cycles | testbench run `loading` |
 | Lanes a tile | 3 to 6, nearest 28,000 cells | 5 (25,324 cells synthesized) | lane trial |
-| Cells, whole macro | about 239,000 | 245,754 placed (8 x 26,775 + 31,554), 256,664 routed (8 x 27,767 + 34,528) | `make signoff` at 4f28bac |
-| Hold cells, whole macro | none set | 7,083 (534 um2, 0.66 mW), from 32,443 (2,665 um2, 3.97 mW) at 8974ae3 | `make hold-cells` in `make signoff` |
-| SLVT share | at most 32% of cells | tile 6.6%, top 12.1% (routed) | `make signoff` at 4f28bac |
-| Insertion delay, clk pin to every flop and SRAM | at most 595 ps | 296.3 to 379.9 ps at SS (late) over 30,877 sinks | `make clock-figures` in `make signoff` |
-| Skew over the same sinks | 100 ps | 83.6 ps (the weight and result SRAMs are clocked two stages early on purpose) | `make clock-figures` in `make signoff` |
-| Flat timing, both levels with parasitics | no negative slack | both modes: setup +27.8 ps and hold +22.5 ps at SS; hold +10.5 ps at FF | `make flat-timing` in `make signoff` |
-| Register-file read ports, routed tile | report each | worst through a port +36.3 ps (accumulator port 4); from storage +73.1 ps (weight read 3) | `make regfile-report` in `make signoff` |
-| Register files' share of the tile | report | weight file 10.8% and accumulator file 17.0% of the die, 6.6% and 24.4% of its power | `make regfile-report` in `make signoff` |
-| Tile outline | about 3:2 at 54% | 106.92 x 72.09 um (1.48:1, 7,708 um2, limit 7,715), 53.4% placed | `make signoff` at 4f28bac |
-| Top outline | the plan's 430 x 200 um, SRAMs upright | 445.82 x 247.05 um (110,141 um2, limit 110,150) | `make signoff` at 4f28bac |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.7% and 97.9% | `make signoff` at 4f28bac |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20, tile 29 of 30 and 20 of 20 | `make signoff` at 4f28bac |
-| Tile power and IR drop | IR at most 1% | 9.44 mW, 0.28% | `make signoff` at 4f28bac |
-| Top power and IR drop | IR at most 2% | 145.7 mW with the tiles, 1.48% VDD and 1.81% VSS, fed at 16 um bump pads on a 50 um lattice | `make signoff` at 4f28bac |
-
+| Cells, whole macro | about 239,000 | 245,200 placed (8 x 26,775 + 31,000), 254,318 routed (8 x 27,528 + 34,094) | `make signoff` at 8f8509b |
+| Hold cells, whole macro | none set | 7,689 (8 x 604 + 2,857) | `make hold-cells` in `make signoff` |
+| SLVT share | at most 32% of cells | tile 9.0%, top 9.0% (routed) | `make signoff` at 8f8509b |
+| Insertion delay, clk pin to every flop and SRAM | at most 595 ps | 313.7 to 407.9 ps at SS (late) over 30,877 sinks | `make clock-figures` in `make signoff` |
+| Skew over the same sinks | 100 ps | 94.2 ps (the activation SRAMs latest, the weight and result SRAMs earliest) | `make clock-figures` in `make signoff` |
+| Flat timing, both levels with parasitics | no negative slack | both modes: setup +23.0 ps and hold +16.2 ps at SS; hold +10.0 ps at FF | `make flat-timing` in `make signoff` |
+| Register-file read ports, routed tile | report each | from storage, worst +60.2 ps (accumulator port 4) and +82.3 ps (weight read 0) | `make regfile-report` in `make signoff` |
+| Register files' share of the tile | report | weight file 10.8% and accumulator file 16.9% of the die, 6.8% and 24.6% of its power | `make regfile-report` in `make signoff` |
+| Tile outline | about 3:2 at 54% | 106.92 x 72.09 um (1.48:1, 7,708 um2, limit 7,715), 53.4% placed | `make signoff` at 8f8509b |
+| Top outline | the plan's 430 x 200 um, SRAMs upright | 445.82 x 247.05 um (110,141 um2, limit 110,150) | `make signoff` at 8f8509b |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.7% and 97.6% | `make signoff` at 8f8509b |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20, tile 29 of 30 and 20 of 20 | `make signoff` at 8f8509b |
+| Tile power and IR drop | IR at most 1%; release goal 8.50 mW | 9.28 mW (open), 0.30% | `make signoff` at 8f8509b |
+| Top power and IR drop | IR at most 2%; release goal 131.1 mW | 132.3 mW with the tiles (open), 1.45% VDD and 1.77% VSS, fed at 16 um bump pads on a 50 um lattice | `make signoff` at 8f8509b |
 The SRAM models of the kit are abstract and characterized at the typical corner
 only, so every timing, power and IR figure through an SRAM is an estimate.
 
@@ -60,15 +67,18 @@ Closed: the specification and model, the full-size RTL at five lanes, the
 self-checking testbench, both levels' constraints, the flow of both levels to
 GDS with an ECO stage on the routed top, the sign-off of both levels, the
 closure of the hold padding at its causes (run record on the closure at cause),
-the register-file report and the hand-off views (`make handoff`).
+the register-file report, the hand-off views (`make handoff`) and, in release
+1.1, the power breakdown and the clock gates of the SRAMs and the zero bits
+(run record on power).
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff` on each and then our own checks: the layout checks of both levels,
 flat timing, the clock figures, the hold cells by class, the register-file
-report, the four-state reset simulation, the scan shift simulation through
-every chain of the routed netlists of both levels, and the hand-off with its
-view and edge checks. It took 90 minutes on 15 cores at commit
-4f28bac. Our own checks were each seen to fail on a bad input once (run
+report, the power breakdown, the four-state reset simulation, the scan shift
+simulation through every chain of the routed netlists of both levels, and the
+hand-off with its view and edge checks. In the runs from a clean checkout seen
+so far it took 74 to 157 minutes on 15 cores: 74 at commit 8f8509b, 90 at
+4f28bac and 157 at 3923a79. Our own checks were each seen to fail on a bad input once (run
 records on the testbench, the top's sign-off, the closure and the register
 files).
 
@@ -78,8 +88,14 @@ Known weaknesses, each in its run record and in the release note:
   in the tile); the run record on the testbench gives the argument for each.
 - At L = 3, which the RTL allows but we do not build, one-step waves come every
   137 cycles rather than 128.
-- The macro has 256,664 routed cells against the requirements' 239,000. The
-  top's own logic routes at 34,528 cells against the 15,000 of the estimate,
+- The power goals of release 1.1 are missed: tile 9.28 mW against 8.50, macro
+  132.3 mW against 131.1 (run record on power, section Not reached).
+- The sign-off adds the specification's fixed figures for the SRAMs (29.0 mW)
+  to their Liberty power (13.5 mW in release 1.1), where the requirements give
+  the fixed figures alone for the drop analysis; a row of our own in
+  `signoff/pending` says so.
+- The macro has 254,318 routed cells against the requirements' 239,000. The
+  top's own logic routes at 34,094 cells against the 15,000 of the estimate,
   mostly repeaters of the broadcast and slew buffers.
 - Registers behind the stream inputs still carry hold cells (the class "other"
   of the closure record): their budgets allow no hold time at the mean clock
@@ -87,8 +103,9 @@ Known weaknesses, each in its run record and in the release note:
 - The IR figures assume the compute unit feeds the macro at 16 um bump pads on
   a 50 um lattice for each rail (integration notes, section Power).
 - The sign-off's DRC samples windows: 36 of the tile's 88 and 225 of the top's
-  1,125 a run. With four further draws on each level it has seen 84% of the
-  tile and 50% of the top, without a marker outside the stock classes.
+  1,125 a run. On the release 1.1 layout, with six further draws on the tile
+  and ten on the top, it has seen 78 of 88 (89%) and 800 of 1,125 (71%),
+  without a marker outside the stock classes; both are short of 90%.
 
 ## Building and testing
 
@@ -111,8 +128,10 @@ from the routed tile.
 Other targets: `make place-tile`, `make views-tile`, `make place-top`,
 `make final-top` (through the ECO stage to GDS), `make handoff` (the views of
 both levels, checked), `make hold-cells`, `make regfile-report`,
-`make supply-points` (copies the grid's feed points into the top's sign-off
-configuration), `make ir-estimate-top` (the design-time drop estimate of the
+`make power-breakdown` (power by unit and class from the sign-off's power run),
+`make power-estimate-tile` and `make power-estimate-top` (a stage's power with
+the last sign-off run's workload activity), `make supply-points` (copies the
+grid's feed points into the top's sign-off configuration), `make ir-estimate-top` (the design-time drop estimate of the
 grid), `make flat-timing`, `make clock-figures` and `make pictures`. Each stage
 writes its database under `build/` and reruns only when the content of its
 inputs changes.
