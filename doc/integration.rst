@@ -255,15 +255,16 @@ the pads adds to the macro's and must be budgeted by the integrator.
    * - Figure
      - Value
    * - Eight SRAMs
-     - 42.5 mW together, their Liberty power behind their clock gates and the requirements' 4.0 and
-       2.5 mW a macro (estimate)
+     - 42.5 mW together, their Liberty power behind their clock gates and
+       the requirements' 4.0 and 2.5 mW a macro (estimate)
    * - Eight tiles
      - 74.2 mW (9.28 mW each, the tile's sign-off on its workload at TT)
    * - Whole macro
      - 132.3 mW on the sustained workload at TT, tiles and SRAMs included
        (estimate, through the SRAMs)
    * - The top's own cells
-     - 16.0 mW, of it 0.63 mW leakage and 2.73 mW in the clock tree
+     - 15.5 mW, of it 0.10 mW leakage and 2.73 mW in the clock tree
+       (``make power-breakdown``)
    * - M9 strap positions
      - Every 6 um, VDD centred at x = 8.16 to 440.16 um (73 straps) and VSS
        at x = 5.16 to 443.16 um (74 straps), each 1.76 um wide and running

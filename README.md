@@ -58,6 +58,7 @@ Figures below are from the run named, as the run records in `runs/` say
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20, tile 29 of 30 and 20 of 20 | `make signoff` at 8f8509b |
 | Tile power and IR drop | IR at most 1%; release goal 8.50 mW | 9.28 mW (open), 0.30% | `make signoff` at 8f8509b |
 | Top power and IR drop | IR at most 2%; release goal 131.1 mW | 132.3 mW with the tiles (open), 1.45% VDD and 1.77% VSS, fed at 16 um bump pads on a 50 um lattice | `make signoff` at 8f8509b |
+
 The SRAM models of the kit are abstract and characterized at the typical corner
 only, so every timing, power and IR figure through an SRAM is an estimate.
 
@@ -78,8 +79,8 @@ report, the power breakdown, the four-state reset simulation, the scan shift
 simulation through every chain of the routed netlists of both levels, and the
 hand-off with its view and edge checks. In the runs from a clean checkout seen
 so far it took 74 to 157 minutes on 15 cores: 74 at commit 8f8509b, 90 at
-4f28bac and 157 at 3923a79. Our own checks were each seen to fail on a bad input once (run
-records on the testbench, the top's sign-off, the closure and the register
+4f28bac and 157 at 3923a79. Our own checks were each seen to fail on a bad
+input once (run records on the testbench, the top's sign-off, the closure and the register
 files).
 
 Known weaknesses, each in its run record and in the release note:
@@ -131,8 +132,8 @@ both levels, checked), `make hold-cells`, `make regfile-report`,
 `make power-breakdown` (power by unit and class from the sign-off's power run),
 `make power-estimate-tile` and `make power-estimate-top` (a stage's power with
 the last sign-off run's workload activity), `make supply-points` (copies the
-grid's feed points into the top's sign-off configuration), `make ir-estimate-top` (the design-time drop estimate of the
-grid), `make flat-timing`, `make clock-figures` and `make pictures`. Each stage
+grid's feed points into the top's sign-off configuration), `make ir-estimate-top`
+(the design-time drop estimate of the grid), `make flat-timing`, `make clock-figures` and `make pictures`. Each stage
 writes its database under `build/` and reruns only when the content of its
 inputs changes.
 
