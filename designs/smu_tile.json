@@ -7,6 +7,7 @@
     "rtl/smu_clock_gate.sv",
     "rtl/smu_lane.sv",
     "rtl/smu_lane_compress.sv",
+    "rtl/smu_lane_encode.sv",
     "rtl/smu_lane_reduce.sv",
     "rtl/smu_lane_sum.sv",
     "rtl/smu_tile.sv",

@@ -13,6 +13,7 @@
     "rtl/smu_feed.sv",
     "rtl/smu_lane.sv",
     "rtl/smu_lane_compress.sv",
+    "rtl/smu_lane_encode.sv",
     "rtl/smu_lane_reduce.sv",
     "rtl/smu_lane_sum.sv",
     "rtl/smu_loader.sv",

@@ -7,7 +7,7 @@ module smu_acc
   input  logic                         reset,
   input  logic                         scan_en,
   input  logic [LANES-1:0]             lane_valid,
-  input  logic [LANES-1:0][ROWS-1:0]   lane_select,   // one-hot row of each lane
+  input  logic [LANES-1:0][3:0]        lane_row,
   input  logic [LANES-1:0][1:0][17:0]  lane_sums,
   input  logic                         drain_valid,
   input  logic [3:0]                   drain_row,
@@ -16,6 +16,7 @@ module smu_acc
 
   logic [ROWS-1:0][63:0]        rows;
   logic [ROWS-1:0]              drain_select;
+  logic [LANES-1:0][ROWS-1:0]   lane_select;   // one-hot row of each lane
   logic [LANES-1:0][ROWS-1:0]   port_select;
   logic [LANES-1:0][63:0]       read_data;
   logic [LANES-1:0][63:0]       results;
@@ -28,6 +29,13 @@ module smu_acc
     if (reset === 1'b1) begin
       reset_seen <= 1'b1;
     end
+  end
+
+  // LANE ROW SELECT
+  // The lanes pass a row number rather than a one-hot row, which saves 12 flops
+  // a lane, and it is decoded here.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_select
+    assign lane_select[lane] = ROWS'(1) << lane_row[lane];
   end
 
   // PORT ROW SELECT

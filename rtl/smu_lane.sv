@@ -1,7 +1,5 @@
 // One lane: the four-term dot products of an issued block against both weight columns.
-module smu_lane
-  import smu_pkg::ROWS;
-(
+module smu_lane (
   input  logic                 clk,
   input  logic                 reset,
   input  logic                 scan_en,
@@ -10,31 +8,47 @@ module smu_lane
   input  logic [31:0]          activations,   // K index 4*block+j in byte j
   input  logic [63:0]          weights,       // K row 4*block+j of column c in byte 2j+c
   output logic                 sum_valid,
-  output logic [ROWS-1:0]      sum_select,    // one-hot accumulator row
+  output logic [3:0]           sum_row,       // accumulator row
   output logic [1:0][17:0]     sums           // signed, one per column
 );
 
   logic [1:0][31:0]       column_weights;
-  logic [1:0][3:0][17:0]  reduced;
+  logic [15:0]            single;
+  logic [15:0]            double;
+  logic [15:0]            negative;
+  logic [2:0]             top_negatives;
+  logic [1:0][17:0]       reduced_sum;
+  logic [1:0][17:0]       reduced_carry;
   logic                   stage_1_clk;
   logic                   valid_t1;
   logic [3:0]             row_t1;
-  logic [1:0][1:0][15:0]  sum_t1;        // column, term pair
-  logic [1:0][1:0][16:2]  carry_t1;
-  logic [1:0][3:0][17:0]  vectors_t1;
+  logic [1:0][16:0]       sum_t1;
+  logic [1:0][17:2]       carry_t1;
+  logic [2:0]             top_t1;
   logic [1:0][17:0]       dots;
   logic                   stage_2_clk;
 
-  // T1: PRODUCTS AND FIRST THREE LEVELS
+  // T1: RECODING AND THE TREE TO A CARRY-SAVE PAIR
+  smu_lane_encode u_encode (
+    .activations   (activations),
+    .single        (single),
+    .double        (double),
+    .negative      (negative),
+    .top_negatives (top_negatives)
+  );
+
   for (genvar column = 0; column < 2; column++) begin : g_reduce
     for (genvar term = 0; term < 4; term++) begin : g_term
       assign column_weights[column][8*term +: 8] = weights[16*term + 8*column +: 8];
     end
 
     smu_lane_reduce u_reduce (
-      .activations (activations),
-      .weights     (column_weights[column]),
-      .vectors     (reduced[column])
+      .single   (single),
+      .double   (double),
+      .negative (negative),
+      .weights  (column_weights[column]),
+      .sum      (reduced_sum[column]),
+      .carry    (reduced_carry[column])
     );
   end
 
@@ -53,28 +67,24 @@ module smu_lane
     .gated_clk   (stage_1_clk)
   );
 
-  // Bits that are zero for every input at this level stay out of the register:
-  // sums above bit 15, carries above bit 16 and below bit 2
+  // Bits that are constant for every input stay out of the register: sum bit 17
+  // is always one, carry bits 1 and 0 are always zero
   always_ff @(posedge stage_1_clk) begin
     row_t1 <= issue_row;
+    top_t1 <= top_negatives;
     for (int column = 0; column < 2; column++) begin
-      for (int pair = 0; pair < 2; pair++) begin
-        sum_t1[column][pair] <= reduced[column][2*pair][15:0];
-        carry_t1[column][pair] <= reduced[column][2*pair + 1][16:2];
-      end
+      sum_t1[column] <= reduced_sum[column][16:0];
+      carry_t1[column] <= reduced_carry[column][17:2];
     end
   end
 
-  // T2: LAST LEVEL AND FINAL ADD
+  // T2: CARRY-PROPAGATE ADD
   for (genvar column = 0; column < 2; column++) begin : g_sum
-    for (genvar pair = 0; pair < 2; pair++) begin : g_pair
-      assign vectors_t1[column][2*pair] = {2'b00, sum_t1[column][pair]};
-      assign vectors_t1[column][2*pair + 1] = {1'b0, carry_t1[column][pair], 2'b00};
-    end
-
     smu_lane_sum u_sum (
-      .vectors (vectors_t1[column]),
-      .dot     (dots[column])
+      .sum           (sum_t1[column]),
+      .carry         (carry_t1[column]),
+      .top_negatives (top_t1),
+      .dot           (dots[column])
     );
   end
 
@@ -94,7 +104,7 @@ module smu_lane
   );
 
   always_ff @(posedge stage_2_clk) begin
-    sum_select <= ROWS'(1) << row_t1;
+    sum_row <= row_t1;
     sums <= dots;
   end
 

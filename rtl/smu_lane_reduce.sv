@@ -1,33 +1,44 @@
-// First part of one column's dot-product tree, from four signed byte pairs to four carry-save vectors.
+// One column's dot-product tree from the recoded activations and four weights to a carry-save pair.
 module smu_lane_reduce (
-  input  logic [31:0]      activations,   // four signed bytes, term j in byte j
-  input  logic [31:0]      weights,       // four signed bytes of one column
-  output logic [3:0][17:0] vectors        // terms 0 and 1 in vectors 0 and 1, terms 2 and 3 in 2 and 3
+  input  logic [15:0]     single,        // digit 4*term+i, from the encoder
+  input  logic [15:0]     double,
+  input  logic [15:0]     negative,
+  input  logic [31:0]     weights,       // four signed bytes of one column
+  output logic [17:0]     sum,
+  output logic [17:0]     carry
 );
 
-  logic [31:0][17:0] rows;
-  logic [15:0][17:0] level_1;
-  logic [7:0][17:0]  level_2;
+  logic [15:0][17:0] rows;
+  logic [7:0][17:0]  level_1;
+  logic [3:0][17:0]  level_2;
 
   // PARTIAL PRODUCTS
-  // Baugh-Wooley form: the sign row and the sign column are inverted, so every
-  // row is a plain unsigned vector. The four products' correction (2^10 + 2^17
-  // modulo 2^18) goes in as the bit 10 of row 0 here and as an inverted bit 17
-  // after the final adder.
+  // Each digit selects the weight or twice the weight as nine signed bits and
+  // inverts them when negative. The row's sign bit goes in inverted, and the
+  // constant -2^8 of each row is gathered into bit 10 and up of the first row.
+  // A negative digit's +1 sits in the empty low bits of the next row; the top
+  // digits' +1 are counted by the encoder.
   for (genvar term = 0; term < 4; term++) begin : g_term
-    for (genvar row = 0; row < 8; row++) begin : g_row
-      localparam logic [7:0] INVERT = (row == 7) ? 8'h7F : 8'h80;
-      localparam logic [17:0] CORRECTION = (term == 0 && row == 0) ? 18'h00400 : 18'h00000;
+    logic [9:0] extended;
 
-      logic [7:0] product_bits;
+    assign extended = {weights[8*term + 7], weights[8*term +: 8], 1'b0};
 
-      assign product_bits = activations[8*term +: 8] & {8{weights[8*term + row]}};
-      assign rows[8*term + row] = ({10'd0, product_bits ^ INVERT} << row) | CORRECTION;
+    for (genvar digit = 0; digit < 4; digit++) begin : g_digit
+      localparam int INDEX = 4*term + digit;
+      localparam logic [17:0] CONSTANT = (INDEX == 0) ? 18'h2AC00 : 18'h00000;
+      logic [8:0]  selected;
+      logic [8:0]  product;
+      logic [17:0] increment;
+
+      assign selected = (extended[9:1] & {9{single[INDEX]}}) | (extended[8:0] & {9{double[INDEX]}});
+      assign product = selected ^ {9{negative[INDEX]}};
+      assign increment = (digit == 0) ? 18'd0 : 18'(negative[INDEX - 1]) << (2*digit - 2);
+      assign rows[INDEX] = ({9'd0, ~product[8], product[7:0]} << (2*digit)) | increment | CONSTANT;
     end
   end
 
   // LEVEL 1
-  for (genvar group = 0; group < 8; group++) begin : g_level_1
+  for (genvar group = 0; group < 4; group++) begin : g_level_1
     smu_lane_compress u_compress (
       .in_0  (rows[4*group]),
       .in_1  (rows[4*group + 1]),
@@ -39,7 +50,7 @@ module smu_lane_reduce (
   end
 
   // LEVEL 2
-  for (genvar group = 0; group < 4; group++) begin : g_level_2
+  for (genvar group = 0; group < 2; group++) begin : g_level_2
     smu_lane_compress u_compress (
       .in_0  (level_1[4*group]),
       .in_1  (level_1[4*group + 1]),
@@ -51,15 +62,13 @@ module smu_lane_reduce (
   end
 
   // LEVEL 3
-  for (genvar group = 0; group < 2; group++) begin : g_level_3
-    smu_lane_compress u_compress (
-      .in_0  (level_2[4*group]),
-      .in_1  (level_2[4*group + 1]),
-      .in_2  (level_2[4*group + 2]),
-      .in_3  (level_2[4*group + 3]),
-      .sum   (vectors[2*group]),
-      .carry (vectors[2*group + 1])
-    );
-  end
+  smu_lane_compress u_compress (
+    .in_0  (level_2[0]),
+    .in_1  (level_2[1]),
+    .in_2  (level_2[2]),
+    .in_3  (level_2[3]),
+    .sum   (sum),
+    .carry (carry)
+  );
 
 endmodule

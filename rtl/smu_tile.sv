@@ -47,7 +47,7 @@ module smu_tile
   logic [3:0]                    drn_row_t0;
   logic [64*LANES-1:0]           weights;
   logic [LANES-1:0]              sum_valid;
-  logic [LANES-1:0][ROWS-1:0]    sum_select;
+  logic [LANES-1:0][3:0]         sum_row;
   logic [LANES-1:0][1:0][17:0]   sums;
   logic [63:0]                   drain_data;
   logic                          drn_clk;
@@ -155,7 +155,7 @@ module smu_tile
       .activations (iss_act_t0[lane]),
       .weights     (weights[64*lane +: 64]),
       .sum_valid   (sum_valid[lane]),
-      .sum_select  (sum_select[lane]),
+      .sum_row     (sum_row[lane]),
       .sums        (sums[lane])
     );
   end
@@ -166,7 +166,7 @@ module smu_tile
     .reset       (reset),
     .scan_en     (scan_en),
     .lane_valid  (sum_valid),
-    .lane_select (sum_select),
+    .lane_row    (sum_row),
     .lane_sums   (sums),
     .drain_valid (drn_valid_t0),
     .drain_row   (drn_row_t0),
