@@ -37,6 +37,17 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {$cell_area * $tile_growth / $tile_utilization}]
 set core_width [expr {$site_width * round(sqrt($core_area * $tile_aspect) / $site_width)}]
 set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+
+# The released core is kept, so that the top's outline stays as released. A netlist
+# that needs more than it stops the floorplan.
+lassign $tile_core_size fixed_width fixed_height
+puts [format "tile: cells %.1f um2 need a core of %.1f um2, the released one has %.1f um2" \
+    $cell_area [expr {$core_width * $core_height}] [expr {$fixed_width * $fixed_height}]]
+if {$core_width * $core_height > $fixed_width * $fixed_height} {
+    error "tile: the netlist needs a larger core than the released one"
+}
+set core_width $fixed_width
+set core_height $fixed_height
 set die_width [expr {$core_width + 2 * $tile_core_margin}]
 set die_height [expr {$core_height + 2 * $tile_core_margin}]
 puts [format "tile: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

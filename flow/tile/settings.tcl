@@ -3,6 +3,7 @@ set tile_utilization 0.54
 set tile_growth 1.06                    ;# cell area that placement adds to the scan netlist
 set tile_aspect 1.5                     ;# width over height
 set tile_core_margin 1.08               ;# four rows, twenty sites
+set tile_core_size {104.760 69.930}     ;# release 1.0's core, which sets the top's outline
 set tile_pin_layer M5
 set tile_pin_edge_margin 2.0             ;# corners free of pins
 set tap_distance 25                     ;# the kit's own tap rule
