@@ -1,4 +1,4 @@
-.PHONY: reset-sim scan-sim scan-sim-tile scan-sim-top
+.PHONY: reset-sim lane-sim scan-sim scan-sim-tile scan-sim-top
 
 POPPY ?= poppy
 SIM_BUILD ?= $(BUILD)/sim
@@ -8,7 +8,7 @@ SIM_SECONDS ?= 600
 # simulator's exit status, on a time-out and on a log without the pass line.
 define simulate
 	timeout $(SIM_SECONDS) $(POPPY) sim -f $(1) --top $(2) $(5) > $(3) 2>&1; status=$$?; \
-	grep -E "^(ERROR|FATAL)" $(3) | head -20; grep -E "^(chain|RESET SIM|SCAN SHIFT)" $(3); \
+	grep -E "^(ERROR|FATAL)" $(3) | head -20; grep -E "^(chain|RESET SIM|SCAN SHIFT|LANE SIM)" $(3); \
 	if [ $$status -ne 0 ] || ! grep -q "^$(4)" $(3); then echo "$(2): failed with status $$status, see $(3)"; false; fi
 endef
 
@@ -22,6 +22,16 @@ reset-sim:
 	@mkdir -p $(RESET_SIM)
 	@printf '%s\n' $(RESET_SIM_FILES) > $(RESET_SIM)/files.f
 	@$(call simulate,$(RESET_SIM)/files.f,smu_reset_tb,$(RESET_SIM)/reset.log,RESET SIM PASS,)
+
+# LANE ARITHMETIC
+# One lane's RTL against the signed dot product, every byte pair in every term.
+LANE_SIM := $(SIM_BUILD)/lane
+LANE_SIM_FILES := rtl/smu_clock_gate.sv $(wildcard rtl/smu_lane*.sv) tb/models/ICGx1_ASAP7_75t_L.v tests/lane/smu_lane_tb.sv
+
+lane-sim:
+	@mkdir -p $(LANE_SIM)
+	@printf '%s\n' $(LANE_SIM_FILES) > $(LANE_SIM)/files.f
+	@$(call simulate,$(LANE_SIM)/files.f,smu_lane_tb,$(LANE_SIM)/lane.log,LANE SIM PASS,)
 
 # SCAN SHIFT SIMULATION
 # The placed netlists of both levels, with the kit's cell models. The clock gates and
