@@ -288,7 +288,7 @@ check-supply-points: $(TOP)/2_2_grid.odb
 
 # OWN SIMULATIONS IN CI
 # Last, since the scan shift reads the placed netlists of both levels.
-ci: reset-sim scan-sim
+ci: reset-sim lane-sim scan-sim
 
 # The chains are stitched again once the clock tree stands, so sign-off shifts
 # through the routed netlists.
@@ -366,7 +366,7 @@ signoff:
 	$(MAKE) final-tile views-tile final-top || failed="$$failed layout"; \
 	signoff run signoff/smu_tile.toml --record || failed="$$failed smu_tile"; \
 	{ $(MAKE) check-supply-points && signoff run signoff/smu_top.toml --record; } || failed="$$failed smu_top"; \
-	for step in check-tile check-top flat-timing clock-figures hold-cells regfile-report power-breakdown reset-sim \
+	for step in check-tile check-top flat-timing clock-figures hold-cells regfile-report power-breakdown reset-sim lane-sim \
 	    scan-sim-routed handoff; do \
 	    $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
