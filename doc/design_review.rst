@@ -10,7 +10,11 @@ budgets (B). A second review of the same kind covered the architecture as it
 stood once design work had begun, and rows S1 to S5 are its findings. A third
 covered the power changes of release 1.1 before their RTL: clock gates in front
 of the SRAM macros (rows P1 to P6) and on the activation writer's all-zero bits
-(rows P7 to P9).
+(rows P7 to P9). A fourth covered two more power changes of the same release,
+each from a written plan and a trial RTL that had been built to measure it, and
+before the RTL went into the design: radix-4 recoding in the lanes (rows P10 to
+P14), and quiet inputs at the gated flops of the weight file and the
+accumulator (rows P15 to P18).
 
 Each fix below is part of the specification. The last column names the test or
 run that covers the row. Their results are kept in the run records, and none is
@@ -267,3 +271,74 @@ recorded yet.
      - The list names them, and the saving is net of the gates (about
        0.05 mW).
      - The specification, section Test
+   * - P10
+     - Sum bit 17 of the carry-save pair is always one and carry bit 1 is
+       always zero (proved for every input), yet the plan registered them: 20
+       flops a tile that never toggle and whose faults no test can see.
+     - moderate
+     - The T1 register holds sum bits 16 to 0 and carry bits 17 to 2, and T2
+       puts the constants back, 69 flops a lane.
+     - The lane bench (``make lane-sim``) checks both constants on every
+       block, and the sign-off's coverage run
+   * - P11
+     - The gating that keeps a digit of three ones from being marked negative
+       never changes a dot product (0 of 662,148 cases differ), so a mutant
+       that drops it is equivalent, and the comment that its row stays all
+       zero was wrong.
+     - moderate
+     - The gating stays, since the row then toggles as a zero digit's does,
+       and the comment and the specification give the argument. A survivor
+       there is answered as a term that serves power alone.
+     - The sign-off's mutant run on the tile
+   * - P12
+     - The worst T1 path of release 1.1 (issue register, weight read, tree)
+       had +35.6 ps at the slow corner, and the selector adds an XOR of 31 to
+       49 ps.
+     - moderate
+     - The tile was placed and routed before the change was taken, with the
+       slack of each read port reported.
+     - The routed tile's read-port slacks (+35.1 to +55.5 ps in the trial with
+       the lane change and the weight-file groups)
+   * - P13
+     - The half-adder row in T2 over all 18 bits repeated the adder's own first
+       stage outside bits 6 to 8, about 140 cells a tile and a gate level.
+     - minor
+     - T2 adds the pair and the count as one sum.
+     - T2 slack and cell count of the routed tile
+   * - P14
+     - The trial tile also held the weight-file and accumulator changes and a
+       fixed core, so its figures could not be credited to the lanes alone.
+     - minor
+     - The power record gives each trial's changes and figures apart.
+     - The run record on power
+   * - P15
+     - Holding each accumulator row's input at its output adds a keep net of
+       64 loads a row that switches with the row's gate enable (0.41 a cycle),
+       about 0.10 mW, against 0.06 to 0.08 mW saved at the flops, and it
+       pulses the row's input at the end of each write.
+     - moderate
+     - The accumulator change was measured alone and dropped: the unit rose
+       from 2.48 to 2.67 mW and the repair buffers from 0.66 to 0.87 mW.
+     - The sign-off's power run of the trial tile
+   * - P16
+     - Loads come in bursts, so each group of four pairs sees the write word
+       for four writes in a row, and the saving is nearer 0.11 to 0.14 mW than
+       0.16 mW.
+     - minor
+     - The record gives the measured figure.
+     - The sign-off's power run (weight file 0.62 to 0.39 mW in the trial)
+   * - P17
+     - With the write word by group, three pairs of the written group see it
+       behind shut gates, and no check would show a pair that a gate opened
+       wrongly overwrote before a later load replaced it.
+     - moderate
+     - An RTL assertion that a pair keeps its weights in every cycle that
+       does not write it.
+     - The assertion, seen to fire on a copy with one pair's gate held open
+   * - P18
+     - The group select repeats terms that the pair's own gate already checks
+       (write valid, bank, group), so a mutant that drops one of them changes
+       nothing at the ports.
+     - minor
+     - None in the RTL. A survivor there is answered in the run record.
+     - The sign-off's mutant run on the tile

@@ -93,7 +93,10 @@ Inside the tile:
 - The weight register file ``smu_wrf`` holds two banks of 32 K rows by two bytes
   (one byte for each of the tile's columns), so the next step loads while this
   one computes. It has one 32-bit write port and L read ports of 64 bits, each
-  read port a separate instance ``u_read_0`` to ``u_read_<L-1>``.
+  read port a separate instance ``u_read_0`` to ``u_read_<L-1>``. The write word
+  reaches only the group of four pairs that is written, and the other groups
+  see zero, because a change at a gated flop's input costs about as much as a
+  clock edge.
 - Each of the L lanes (``smu_lane``) forms, for both columns, a signed four-term
   dot product of one block against the matching four weights.
 - The accumulator file ``smu_acc`` holds 16 rows by 2 columns of 32 bits. It has
@@ -251,12 +254,12 @@ follows. Cycle c is the cycle of the activation SRAM read.
    * - T1
      - c+5
      - tile
-     - Weight-file read and the first half of the dot-product tree, registered
-       in carry-save form
+     - Weight-file read and the dot-product tree down to one carry-save pair,
+       registered
    * - T2
      - c+6
      - tile
-     - Rest of the tree and its carry-propagate adder
+     - The carry-propagate adder
    * - A
      - c+7
      - tile
@@ -287,6 +290,21 @@ T1/T2 register at a carry-save level. The tree must close with LVT cells. The
 multipliers are over a third of all cells and SLVT is capped at 32% of cells, so
 SLVT cannot carry them. A third lane stage (T3) is allowed if the tree needs it,
 and it adds one cycle from T2 onwards.
+
+Since release 1.1 the activations are recoded in radix 4 (``smu_lane_encode``,
+one per lane and shared by both columns), so that each column has 16 partial
+products instead of 32. Each digit selects the weight or twice the weight as
+nine signed bits, inverted when the digit is negative, with its sign bit
+inverted and the rows' constant -2^8 gathered into one row. The +1 of a negative
+digit goes into the empty low bits of the next digit's row. The top digits' +1
+all fall at bit 6, where every row has a bit, so their count (0 to 4) is added
+in T2. Three levels of 4:2 compressors take the 16 rows to one carry-save pair.
+Sum bit 17 is always one and carry bits 1 and 0 are always zero, so the T1
+register holds 33 bits a column and the count, 69 flops a lane against 124
+before. A digit of three ones is not marked negative. The sum is the same
+either way, and the row then toggles as a zero digit's does.
+
+The lanes pass the accumulator a row number, which the accumulator decodes.
 
 The 12-cycle bound
 ------------------
@@ -938,6 +956,8 @@ Assertions in the RTL
      - Rows in one issue group are distinct
    * - Tile accumulator
      - A drain read and a lane write never fall in the same cycle
+   * - Tile weight file
+     - A pair keeps its weights in every cycle that does not write it
    * - Activation buffer
      - No bank is written and read in the same cycle
    * - Loader
