@@ -244,8 +244,8 @@ ce_in would time against itself; those gates open on a write or the scanner's
 early request, and are open 66.6% and 58.7% of the cycles against ce_in's
 57.5% and 51.2%. The excess costs about 0.9 mW.
 
-Results of release 1.1
-----------------------
+First round, at 8f8509b
+-----------------------
 
 From ``make signoff`` from a clean checkout at commit 8f8509b (74 minutes on
 15 cores), the sign-off's power run at the typical corner on the same workload:
@@ -309,11 +309,11 @@ it. Every other requirement held in the same run: tile setup +28.4 ps and hold
 from 83.6 ps: the activation SRAMs' gates clock them up to 28 ps later than
 their buffers did.
 
-Not reached, and why
---------------------
+Where the first round stopped
+-----------------------------
 
-Both goals are missed and stand in ``signoff/pending``. The tile is at 9.28 mW
-against 8.50 and the top at 132.3 mW against 131.1.
+Both goals were missed there. The tile was at 9.28 mW against 8.50 and the top
+at 132.3 mW against 131.1.
 
 - Tile. Three attempts at the clock tree and the flow gave 1.7%. What remains
   is the function at the workload's occupancy: the lanes' reduction logic
@@ -332,6 +332,82 @@ against 8.50 and the top at 132.3 mW against 131.1.
   gates in about 9 points of the cycles more than ce_in, about 0.9 mW, and a
   tighter registered enable would need the read decision a cycle earlier.
   The same tighter slew aim on the top's tree cost 0.27 mW and was dropped.
+
+Second round: the lanes and the register files
+----------------------------------------------
+
+The first round left the tile at 9.281 mW against 8.50. Its breakdown put the
+lanes at 4.47 mW, of which the T1 carry-save register took 0.89 mW (124 flops
+a lane), and the register files' gated flops drew more than their clock rate
+explains. The sign-off's activity of the workload gives the reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - Count
+     - D changes a cycle
+     - QN changes a cycle
+     - CLK edges a cycle
+   * - Weight file pairs
+     - 1,024
+     - 0.299
+     - 0.009
+     - 0.051
+   * - Accumulator rows
+     - 1,024
+     - 0.203
+     - 0.058
+     - 0.424
+
+In the kit's scan flop a change at D while the clock is low costs internal
+energy of the same order as a clock edge (Liberty D-pin internal power 0.14 to
+0.40 against 0.25 to 0.61 on CLK), because the master latch is open. Every
+load cycle drove the shared write word into all 32 weight pairs behind shut
+gates, and each accumulator row's steering fell to zero and back around every
+write. The buffer trees of the lanes' one-hot row register took a further
+0.14 mW.
+
+Three changes went through review (rows P10 to P18 of the design review) and
+were measured as trial tiles through routing and the sign-off's power run, each
+on top of the one before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Tile power
+     - Kept
+   * - Radix-4 recoding in the lanes, one carry-save pair in the T1 register
+       (69 flops a lane), on a core sized from the smaller netlist
+       (103.41 x 69.66 um)
+     - 8.880 mW; lanes 4.47 to 4.16, registers 2.55 to 2.23, clock tree
+       1.12 to 0.96 mW; the trees' logic alone gained nothing (4.78 to
+       4.77 mW)
+     - yes
+   * - Released core kept, write word by group of four weight pairs, and each
+       accumulator row's input held at its output
+     - 8.841 mW; weight file 0.62 to 0.39 mW, accumulator 2.48 to 2.67 mW,
+       repair buffers 0.66 to 0.87 mW
+     - weight file yes, accumulator no (row P15)
+   * - The same without the accumulator change, constant carry-save bits out
+       of the register, the count added in T2's adder
+     - 8.614 mW
+     - yes
+   * - Row number from the lanes, decoded in the accumulator (4 flops a lane
+       for 16)
+     - 8.494 mW, setup +32.4 ps, accumulator ports +36.2 to +51.2 ps
+     - yes
+
+The recoding saved power through the register it shortened, not through the
+trees: the selectors and their inverted rows toggle as much as the partial
+products they replace. The held accumulator input needed a keep net of 64 loads
+a row that switches with the row's gate, which cost more than the flops saved.
+A denser placement was judged at the tree stage with the workload's activity on
+the last trial: 8.824 mW estimated at the density of 0.62, 9.080 at 0.70 and
+8.992 at 0.78, so it was left.
+
+RESULTS_PLACEHOLDER
 
 What failed on the way
 ----------------------
