@@ -20,7 +20,7 @@ def read_settings(path):
     """Scalar settings of a flow settings file, as strings."""
     settings = {}
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+([^\s;{]+)", line)
+        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|[^\s;{]+)", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
@@ -109,6 +109,7 @@ class Design:
 class Checks:
     def __init__(self):
         self.misses = []
+        self.waivers = []
         self.count = 0
 
     def hold(self, condition, message):
@@ -117,18 +118,38 @@ class Checks:
             self.misses.append(message)
 
 
+    def waive(self, message):
+        self.waivers.append(message)
+
+
 def layer_number(name):
     return int(re.match(r"M(\d+)$", name).group(1))
 
 
-def check_utilization(checks, design, sizes, target):
+def check_utilization(checks, design, sizes, target, fixed_core=None):
     core = sum((right - left) * 0.27 for left, _, right in design.rows)
     unknown = sorted({master for master, _ in design.components.values() if master not in sizes})
     checks.hold(not unknown, "no LEF size for %s" % ", ".join(unknown[:5]))
     used = sum(sizes[master][0] * sizes[master][1] for master, _ in design.components.values() if master in sizes)
     percent = 100 * used / core
-    checks.hold(abs(percent - target) <= UTILIZATION_TOLERANCE,
-                "utilization %.1f%% is off the target %.1f%% by more than %.1f points" % (percent, target, UTILIZATION_TOLERANCE))
+    if fixed_core is None:
+        checks.hold(abs(percent - target) <= UTILIZATION_TOLERANCE,
+                    "utilization %.1f%% is off the target %.1f%% by more than %.1f points" % (percent, target, UTILIZATION_TOLERANCE))
+        return percent
+
+    # A fixed core must be the one that the settings give, and must not be
+    # fuller than the target. A netlist that leaves it emptier is reported as a
+    # waiver, since the core is kept for the outline's sake.
+    left = min(row[0] for row in design.rows)
+    right = max(row[2] for row in design.rows)
+    width, height = right - left, 0.27 * len({row[1] for row in design.rows})
+    checks.hold(abs(width - fixed_core[0]) < 0.001 and abs(height - fixed_core[1]) < 0.001,
+                "core %.3f x %.3f um, the settings fix %.3f x %.3f um" % (width, height, fixed_core[0], fixed_core[1]))
+    checks.hold(percent <= target + UTILIZATION_TOLERANCE,
+                "utilization %.1f%% is over the target %.1f%% by more than %.1f points" % (percent, target, UTILIZATION_TOLERANCE))
+    if percent < target - UTILIZATION_TOLERANCE:
+        checks.waive("utilization %.1f%% is under the target %.1f%% by more than %.1f points, in the fixed core"
+                     % (percent, target, UTILIZATION_TOLERANCE))
     return percent
 
 
@@ -281,7 +302,10 @@ def check_tile(arguments):
     design = Design(arguments.def_file)
     checks = Checks()
 
-    utilization = check_utilization(checks, design, sizes, 100 * float(settings["tile_utilization"]))
+    fixed_core = None
+    if "tile_core_size" in settings:
+        fixed_core = [float(size) for size in settings["tile_core_size"].strip("{}").split()]
+    utilization = check_utilization(checks, design, sizes, 100 * float(settings["tile_utilization"]), fixed_core)
     check_aspect(checks, design, float(settings["tile_aspect"]))
     check_keepouts(checks, design, sizes)
     checks.hold(len(design.soft_blockages) == (1 if float(settings["band_gap"]) > 0 else 0),
@@ -510,7 +534,9 @@ def main():
         return 1
     for miss in checks.misses:
         print("MISS " + miss)
-    print("%d passed, %d failed" % (checks.count - len(checks.misses), len(checks.misses)))
+    for waiver in checks.waivers:
+        print("WAIVED " + waiver)
+    print("%d passed, %d failed, %d waived" % (checks.count - len(checks.misses), len(checks.misses), len(checks.waivers)))
     return 1 if checks.misses else 0
 
 
