@@ -172,19 +172,20 @@ the macro ``pclk`` has a small separate tree.
    * - Figure
      - Value
    * - ``clk`` insertion at SS, pin to registers
-     - 313.7 to 407.9 ps with the late derate (limit 595 ps), flat over both levels
+     - 286.9 to 385.5 ps with the late derate (limit 595 ps), flat over both levels
        (``make clock-figures``)
-   * - ``clk`` mean arrival at the registers, no derate
-     - 348.0 ps at SS and 222.5 ps at FF (the flow's final report)
+   * - ``clk`` mean arrival, no derate
+     - 313.0 ps at SS and 197.1 ps at FF at the top's flops, 309.7 ps and
+       205.5 ps at the tiles' first flops (the flow's final report)
    * - ``clk`` insertion at FF
-     - 227.1 to 252.5 ps at the top's flops and 198.3 to 257.1 ps at the SRAMs,
+     - 200.0 to 226.3 ps at the top's flops and 181.1 to 234.5 ps at the SRAMs,
        with the late derate (the flow's final report)
    * - ``clk`` skew over all registers and SRAMs
-     - 94.2 ps at SS (limit 100 ps), between the weight and result SRAMs,
+     - 98.6 ps at SS (limit 100 ps), between the weight and result SRAMs,
        clocked two stages early, and the activation SRAMs behind their clock
-       gates; 30.3 ps over the top's flops alone
+       gates; 53.9 ps over the top's flops alone (the flow's final report)
    * - ``pclk`` insertion at SS
-     - 106.1 to 108.4 ps
+     - 113.7 to 116.0 ps
 
 Reset
 =====
@@ -255,22 +256,22 @@ the pads adds to the macro's and must be budgeted by the integrator.
    * - Figure
      - Value
    * - Eight SRAMs
-     - 42.5 mW together, their Liberty power behind their clock gates and
+     - 42.6 mW together, their Liberty power behind their clock gates and
        the requirements' 4.0 and 2.5 mW a macro (estimate)
    * - Eight tiles
-     - 74.2 mW (9.28 mW each, the tile's sign-off on its workload at TT)
+     - 68.0 mW (8.494 mW each, the tile's sign-off on its workload at TT)
    * - Whole macro
-     - 132.3 mW on the sustained workload at TT, tiles and SRAMs included
+     - 125.9 mW on the sustained workload at TT, tiles and SRAMs included
        (estimate, through the SRAMs)
    * - The top's own cells
-     - 15.5 mW, of it 0.10 mW leakage and 2.73 mW in the clock tree
+     - 15.4 mW, of it 0.07 mW leakage and 2.89 mW in the clock tree
        (``make power-breakdown``)
    * - M9 strap positions
      - Every 6 um, VDD centred at x = 8.16 to 440.16 um (73 straps) and VSS
        at x = 5.16 to 443.16 um (74 straps), each 1.76 um wide and running
        from y = 2.151 to 244.899 um
    * - Worst static drop on VDD and VSS
-     - top 1.45% and 1.77%, tile 0.30% (limit 3% for the two together;
+     - top 1.33% and 1.63%, tile 0.26% (limit 3% for the two together;
        estimate, through the SRAMs)
 
 Placing 144 copies

@@ -423,8 +423,11 @@ The tile is a rectangle near 3:2 at 54% utilization, routed on M1 to M6.
   (``SDFHx1``), roughly 1,060 um2.
 - At 54% utilization the tile needs about 6,480 um2. At 3:2 that is
   98.6 x 65.7 um, so the plan had about 98 x 66 um.
-- The floorplan script sets the real outline from the synthesized area. At
-  L = 5 it is 106.92 x 72.09 um (7,708 um2), with 26,775 cells placed at 53.4%.
+- The floorplan script set the real outline from the synthesized area. At
+  L = 5 it is 106.92 x 72.09 um (7,708 um2), with 26,775 cells placed at 53.4%
+  in release 1.0. From release 1.1 that core is kept, so that the top's
+  outline stays as released, and the smaller netlist of the recoded lanes
+  places 25,127 cells in it at 50.3%.
 
 All signal pins sit on the north (long) edge on M5, ordered lane by lane
 (``iss_*`` of lane 0, then lane 1, and so on), then ``wld_*``, ``drn_*``,

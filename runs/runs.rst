@@ -291,3 +291,87 @@ Routing and sign-off
      - 110,141
      - -
      - Power on the workload; release_smu_tile.txt, release_smu_top.txt
+   * - trial tile, radix-4 lanes, core from the netlist
+     - 07af4b7 and trial RTL
+     - tile
+     - GDS and sign-off power only: 8.880 mW on a 103.41 x 69.66 um die
+     - +27.4
+     - 0
+     - +32.6 (SS)
+     - 0
+     - -
+     - 7,204
+     - -
+     - Power on the workload, section Second round
+   * - trial tile, with the weight file by group and held accumulator inputs
+     - 07af4b7 and trial RTL
+     - tile
+     - GDS and sign-off power only: 8.841 mW, accumulator 2.67 mW (dropped)
+     - +28.6
+     - 0
+     - +30.4 (SS)
+     - 0
+     - -
+     - 7,708
+     - -
+     - Power on the workload, section Second round
+   * - trial tile, without the held accumulator inputs
+     - 07af4b7 and trial RTL
+     - tile
+     - GDS and sign-off power only: 8.614 mW
+     - +35.1
+     - 0
+     - +31.8 (SS)
+     - 0
+     - -
+     - 7,708
+     - -
+     - Power on the workload, section Second round
+   * - trial tile, with the row number
+     - 07af4b7 and trial RTL
+     - tile
+     - GDS and sign-off power only: 8.494 mW, the layout of 82ceb6e
+     - +32.4
+     - 0
+     - +18.0 (SS), +2.5 (FF)
+     - 0
+     - -
+     - 7,708
+     - -
+     - Power on the workload, section Second round
+   * - make signoff from a clean checkout
+     - 82ceb6e
+     - both
+     - tile sign-off stopped on a full disk; the run was stopped
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 110,141
+     - 25,127 and 31,737
+     - Power on the workload, section What failed on the way
+   * - make signoff from a clean checkout, release 1.1
+     - 82ceb6e, then ee6fb8e
+     - both
+     - tile SIGNOFF FAIL only on the pending row of a met goal at 82ceb6e; at ee6fb8e SIGNOFF PASS at both levels, tile 8.494 mW, top 125.9 mW
+     - tile +39.1, top +57.8
+     - 0
+     - tile +2.1, top +13.0
+     - 0
+     - 0
+     - 110,141
+     - 25,127 and 31,737
+     - Power on the workload; signoff_smu_tile.txt, signoff_smu_top.txt
+   * - release runs and DRC draws, release 1.1
+     - ee6fb8e
+     - both
+     - signoff run --release: SIGNOFF PASS at both levels; DRC draws saw 85 of 88 and 499 of 1,125 windows
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 110,141
+     - -
+     - Power on the workload; release_smu_tile.txt, release_smu_top.txt
