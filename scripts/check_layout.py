@@ -117,7 +117,6 @@ class Checks:
         if not condition:
             self.misses.append(message)
 
-
     def waive(self, message):
         self.waivers.append(message)
 
