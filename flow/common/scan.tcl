@@ -139,8 +139,7 @@ proc stitch_scan_chains {ports flops band_height} {
     return $total
 }
 
-# The flop whose QN drives a net, through buffers and inverter pairs that repair
-# put on the link, or "" for a port or other driver
+# The output pin that drives a net, or "" for a net that a port or nothing drives
 proc net_driver {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
@@ -150,6 +149,8 @@ proc net_driver {net} {
     return ""
 }
 
+# The flop whose QN drives a net, through buffers and inverter pairs that repair
+# put on the link, or "" for a port or other driver
 proc scan_source {net} {
     set inverted 0
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
