@@ -342,16 +342,23 @@ hold-cells: $(TILE)/final.odb $(TOP)/final.odb
 	@grep -H total $(TILE)/final.hold_cells.txt $(TOP)/final.hold_cells.txt
 
 # DRC DRAWS
-# The sign-off's DRC checks a sample of each die's windows a run. Four further
-# draws on each level, each in a folder of its own, and how much of each die the
-# runs have seen together, the whole run's first.
+# The sign-off's DRC checks a sample of each die's windows a run. Further draws on
+# each level, one seed to a folder, and how much of each die the runs have seen
+# together, the whole run's first. A draw that has its report is not run again,
+# so a longer seed list only adds draws; make -j runs them side by side.
 DRC_SEEDS ?= 1 2 3 4
+DRC_LEVELS ?= smu_tile smu_top
+define drc_draw
+$(BUILD)/signoff/$(1)_drc_seed$(2)/report.json:
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(1).toml --only drc --seed $(2) --out $(BUILD)/signoff/$(1)_drc_seed$(2) \
+	    > $(BUILD)/signoff/$(1)_drc_seed$(2).log 2>&1 || (tail -5 $(BUILD)/signoff/$(1)_drc_seed$(2).log; false)
+	@tail -1 $(BUILD)/signoff/$(1)_drc_seed$(2).log
+endef
+$(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),$(eval $(call drc_draw,$(level),$(seed)))))
 .PHONY: drc-draws
-drc-draws:
-	for level in smu_tile smu_top; do \
-	    for seed in $(DRC_SEEDS); do \
-	        signoff run signoff/$$level.toml --only drc --seed $$seed --out $(BUILD)/signoff/$${level}_drc_seed$$seed || exit 1; \
-	    done; \
+drc-draws: $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$(level)_drc_seed$(seed)/report.json))
+	for level in $(DRC_LEVELS); do \
 	    $(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/signoff/$$level \
 	        $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$${level}_drc_seed$(seed)) || exit 1; \
 	done
