@@ -356,12 +356,13 @@ $(BUILD)/signoff/$(1)_drc_seed$(2)/report.json:
 	@tail -1 $(BUILD)/signoff/$(1)_drc_seed$(2).log
 endef
 $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),$(eval $(call drc_draw,$(level),$(seed)))))
+# At the top, the windows are counted by what lies under them as well.
+DRC_FLOORPLAN_smu_top := --def $(TOP)/final.def --lef $(TILE)/smu_tile.lef \
+    --lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef --lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 .PHONY: drc-draws
 drc-draws: $(foreach level,$(DRC_LEVELS),$(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$(level)_drc_seed$(seed)/report.json))
-	for level in $(DRC_LEVELS); do \
-	    $(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/signoff/$$level \
-	        $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$${level}_drc_seed$(seed)) || exit 1; \
-	done
+	$(foreach level,$(DRC_LEVELS),$(PYTHON_EXE) scripts/drc_windows.py $(BUILD)/signoff/$(level) \
+	    $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$(level)_drc_seed$(seed)) $(DRC_FLOORPLAN_$(level)) &&) true
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, then our own
