@@ -482,6 +482,63 @@ the top, the runs saw 85 of the tile's 88 windows (97%) and 499 of the top's
 draws were stopped to give the sign-off the machine.
 
 
+Rebuilt on a new machine, and further DRC draws
+-----------------------------------------------
+
+The build folder of the runs above was lost with the machine. ``make signoff``
+from a clean checkout at a146184, which changes the flow only in a comment of
+the scan procedures, rebuilt both levels and gave SIGNOFF PASS at both, with
+our own checks passing (the tile's layout check with its one waiver). Every
+figure that the sign-off writes to ``runs/signoff.csv`` came out as at ee6fb8e,
+so the file did not change: tile 8.494 mW, setup +39.1 ps and hold +2.1 ps, top
+125.91 mW, setup +57.8 ps and hold +13.0 ps, the same synthesized cell counts,
+areas and wire lengths. Our own checks gave the same figures as well: flat hold
++25.9 ps at SS and +12.1 ps at FF, 565 hold cells in the tile and 2,008 at the
+top, the power breakdown's totals, the reset, lane and scan shift simulations,
+and the view and edge checks. The run took 233 minutes, beside DRC draws that
+kept up to 40 processes busy on the 15 cores, so its time says little about a
+run alone.
+
+The DRC draws were run again on this layout, beside the sign-off and after it,
+the top's in pairs or fours
+(``make -j2 drc-draws``, one target a seed since 246a3b9). The window count
+places each drawn window on the die's grid by the span of its vias, and at the
+top counts the windows by what lies under their centre (a1385c6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Windows
+     - Seen
+     - Not seen
+   * - ``smu_tile``, the whole run and eight draws
+     - 85 of 88 (97%)
+     - 3
+   * - ``smu_top``, the whole run and ten draws
+     - 808 of 1,125 (72%)
+     - 317
+   * - of the top's, over the tiles
+     - 472 of 704 (67%)
+     - 232
+   * - over the top's own cells
+     - 262 of 340 (77%)
+     - 78
+   * - over the SRAMs
+     - 74 of 81 (91%)
+     - 7
+
+The tile's draws saw the same 85 of its 88 windows as before (97%). The top's
+draws add fewer windows each time: 112 new windows in the first draw, 45 in the
+sixth and 25 in the tenth. The sign-off's draw favours the windows that hold
+more wires, so the sparse ones come up seldom; at this rate 90% of the top's
+windows would take many more draws than the ten run here, each of which took
+30 to 70 minutes of the machine. Of the 317 windows not yet seen, 232 lie over
+the tiles, whose own layout the tile's draws have seen on 85 of 88 windows;
+what those windows hold beyond the tile is the top's wiring above it and the
+tiles' abutment. No draw found a marker outside the classes that stock blocks
+break too (118,614 to 124,487 stock markers a top run, 16,865 to 18,743 a tile
+run, which the sign-off does not judge).
+
 What failed on the way
 ----------------------
 

@@ -375,3 +375,27 @@ Routing and sign-off
      - 110,141
      - -
      - Power on the workload; release_smu_tile.txt, release_smu_top.txt
+   * - make signoff from a clean checkout on a new machine, release 1.1
+     - a146184
+     - both
+     - SIGNOFF PASS at both levels, every recorded figure as at ee6fb8e; own checks passed; 233 minutes beside DRC draws
+     - tile +39.1, top +57.8
+     - 0
+     - tile +2.1, top +13.0
+     - 0
+     - 0
+     - 110,141
+     - 25,127 and 31,737
+     - Power on the workload, section Rebuilt on a new machine
+   * - DRC draws on the rebuilt layout, release 1.1
+     - a146184 layout, draws from a1385c6
+     - both
+     - signoff run --only drc --seed 1 to 8 on the tile and 1 to 10 on the top: 85 of 88 and 808 of 1,125 windows
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 110,141
+     - -
+     - Power on the workload, section Rebuilt on a new machine

@@ -29,7 +29,10 @@ sign-off and our own checks again on that layout: SIGNOFF PASS for `smu_tile`
 and `smu_top` (`runs/signoff_smu_tile.txt`, `runs/signoff_smu_top.txt`). Our
 own checks passed but the tile's layout check, which failed on the
 utilization of the kept core; 90f0975 makes that shortfall a listed waiver,
-and the check then passed on the same layout. `signoff run --release` gives
+and the check then passed on the same layout. On a new machine, `make
+signoff` from a clean checkout at a146184 (which changes the flow only in a
+comment) rebuilt the same layout: both levels SIGNOFF PASS, every sign-off
+figure as at ee6fb8e, our own checks passing. `signoff run --release` gives
 SIGNOFF PASS at both levels (`runs/release_smu_tile.txt`,
 `runs/release_smu_top.txt`). `doc/release.rst` gives both releases: the changes, the
 hand-off views, the figures against every target, the known weaknesses and
@@ -82,9 +85,10 @@ flat timing, the clock figures, the hold cells by class, the register-file
 report, the power breakdown, the four-state reset simulation, the lane bench,
 the scan shift simulation through every chain of the routed netlists of both
 levels, and the hand-off with its view and edge checks. In the runs from a
-clean checkout seen so far it took 74 to 157 minutes on 15 cores: 74 at commit
-8f8509b, 90 at 4f28bac and 157 at 3923a79. The runs of the second round of
-release 1.1 shared the machine with DRC draws and CI, so their times are not
+clean checkout seen so far it took 74 to 157 minutes on 15 cores when it had
+the machine to itself: 74 at commit 8f8509b, 90 at 4f28bac and 157 at 3923a79.
+The runs of release 1.1 shared the machine with DRC draws and CI (233 minutes
+at a146184, beside up to 40 busy processes), so their times are not
 comparable. Our own checks were each seen to fail on a bad input once (run
 records on the testbench, the top's sign-off, the closure, the register files
 and power).
@@ -113,9 +117,12 @@ Known weaknesses, each in its run record and in the release note:
   a 50 um lattice for each rail (integration notes, section Power).
 - The sign-off's DRC samples windows: 36 of the tile's 88 and 225 of the top's
   1,125 a run. On the release 1.1 layout, with eight further draws on the tile
-  and three on the top, it has seen 85 of the tile's 88 windows (97%) and 499 of the
-  top's 1,125 (44%), without a marker outside the stock classes; the top is
-  short of the 90% aimed at, because the draws were stopped for the sign-off.
+  and ten on the top, it has seen 85 of the tile's 88 windows (97%) and
+  808 of the top's 1,125 (72%), without a marker outside the
+  stock classes. The top is short of the 90% aimed at: the draw favours windows
+  with more wires, each further draw adds fewer, and most of the windows not
+  seen lie over the tiles, whose own layout the tile's draws have seen (run
+  record on power, section Rebuilt on a new machine).
 
 ## Building and testing
 
