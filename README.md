@@ -32,8 +32,8 @@ utilization of the kept core; 90f0975 makes that shortfall a listed waiver,
 and the check then passed on the same layout. On a new machine, `make
 signoff` from a clean checkout at a146184 (which changes the flow only in a
 comment) rebuilt the same layout: both levels SIGNOFF PASS, every sign-off
-figure as at ee6fb8e, our own checks passing. `signoff run --release` gives
-SIGNOFF PASS at both levels (`runs/release_smu_tile.txt`,
+figure as at ee6fb8e, our own checks passing. `signoff run --release` gave
+SIGNOFF PASS at both levels on the layout of ee6fb8e and was not run again (`runs/release_smu_tile.txt`,
 `runs/release_smu_top.txt`). `doc/release.rst` gives both releases: the changes, the
 hand-off views, the figures against every target, the known weaknesses and
 what was not checked: LVS at device level (the kit has no deck), antenna rules
