@@ -10,20 +10,25 @@ import sys
 import klayout.db as db
 
 
-# A window is known by what the sign-off clipped into it: the box of each layer's
-# shapes. The same window drawn by two runs gives the same boxes.
-def window_key(path):
+# The box of each layer's shapes in a window's file, read once for both uses below
+def layer_boxes(path):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
-    boxes = []
+    boxes = {}
     for index in layout.layer_indexes():
         box = top.dbbox_per_layer(index)
         if not box.empty():
-            boxes.append(f"{layout.get_info(index)} {box}")
+            boxes[layout.get_info(index)] = box
     if not boxes:
         sys.exit(f"{path} holds no shapes")
-    return hashlib.sha1("\n".join(sorted(boxes)).encode()).hexdigest()
+    return boxes
+
+
+# A window is known by what the sign-off clipped into it: the box of each layer's
+# shapes. The same window drawn by two runs gives the same boxes.
+def window_key(boxes):
+    return hashlib.sha1("\n".join(sorted(f"{info} {box}" for info, box in boxes.items())).encode()).hexdigest()
 
 
 # The cut vias' layers of the kit's stream, V1 to V7. The sign-off clips every shape
@@ -35,14 +40,11 @@ MARGIN_UM = 0.6
 SLACK_UM = 0.3
 
 
-def via_box(path):
-    layout = db.Layout()
-    layout.read(path)
-    top = layout.top_cell()
+def via_box(path, boxes):
     box = db.DBox()
-    for index in layout.layer_indexes():
-        if layout.get_info(index).layer in VIA_LAYERS:
-            box += top.dbbox_per_layer(index)
+    for info, layer_box in boxes.items():
+        if info.layer in VIA_LAYERS:
+            box += layer_box
     if box.empty():
         sys.exit(f"{path} holds no vias to place it by")
     return box
@@ -115,7 +117,7 @@ def classify(outline, boxes, total):
             centre = db.DPoint(outline.left + (column + 0.5) * width, outline.bottom + (line + 0.5) * height)
             kind = next((master for master, box in boxes if box.contains(centre)), "own cells")
             kinds[column, line] = kind
-    return kinds, width, height
+    return kinds, (columns, lines, width, height)
 
 
 # The die's window count, from the note of the run's DRC check
@@ -141,7 +143,7 @@ def main():
     arguments.total = die_windows(arguments.runs[0])
     if arguments.def_path:
         outline, boxes = read_floorplan(arguments.def_path, arguments.lef)
-        kinds, width, height = classify(outline, boxes, arguments.total)
+        kinds, (columns, lines, width, height) = classify(outline, boxes, arguments.total)
     places = set()
 
     seen = set()
@@ -149,11 +151,12 @@ def main():
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
             sys.exit(f"{run} has no DRC windows")
-        keys = {window_key(path) for path in files}
-        if arguments.def_path:
-            columns, lines = round(outline.width() / width), round(outline.height() / height)
-            for path in files:
-                box = via_box(path)
+        keys = set()
+        for path in files:
+            shapes = layer_boxes(path)
+            keys.add(window_key(shapes))
+            if arguments.def_path:
+                box = via_box(path, shapes)
                 place = (grid_index(box.left, box.right, outline.left, width, columns),
                          grid_index(box.bottom, box.top, outline.bottom, height, lines))
                 if None in place:
