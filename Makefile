@@ -345,13 +345,15 @@ hold-cells: $(TILE)/final.odb $(TOP)/final.odb
 # The sign-off's DRC checks a sample of each die's windows a run. Further draws on
 # each level, one seed to a folder, and how much of each die the runs have seen
 # together, the whole run's first. A draw that has its report is not run again,
-# so a longer seed list only adds draws; make -j runs them side by side.
+# so a longer seed list only adds draws; make -j runs them side by side, and
+# DRC_CORES (default: every core) keeps each draw to its share of the machine.
 DRC_SEEDS ?= 1 2 3 4
 DRC_LEVELS ?= smu_tile smu_top
+DRC_CORES ?=
 define drc_draw
 $(BUILD)/signoff/$(1)_drc_seed$(2)/report.json:
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/$(1).toml --only drc --seed $(2) --out $(BUILD)/signoff/$(1)_drc_seed$(2) \
+	signoff run signoff/$(1).toml --only drc --seed $(2) $(if $(DRC_CORES),-j $(DRC_CORES)) --out $(BUILD)/signoff/$(1)_drc_seed$(2) \
 	    > $(BUILD)/signoff/$(1)_drc_seed$(2).log 2>&1 || (tail -5 $(BUILD)/signoff/$(1)_drc_seed$(2).log; false)
 	@tail -1 $(BUILD)/signoff/$(1)_drc_seed$(2).log
 endef
