@@ -500,10 +500,15 @@ kept up to 40 processes busy on the 15 cores, so its time says little about a
 run alone.
 
 The DRC draws were run again on this layout, beside the sign-off and after it,
-the top's in pairs or fours
+the top's in pairs or fours at first
 (``make -j2 drc-draws``, one target a seed since 246a3b9). The window count
 places each drawn window on the die's grid by the span of its vias, and at the
-top counts the windows by what lies under their centre (a1385c6):
+top counts the windows by what lies under their centre (a1385c6). Ten draws on
+the top saw 808 of its 1,125 windows (72%); twelve more (seeds 11 to 22) brought it to
+1,029. Seeds 11 to 13 ran side by side on five cores each, then 14 to 22 in
+four streams of one draw at a time on four cores each (``DRC_CORES``,
+1f264ef); the count is ``make drc-draws DRC_LEVELS=smu_top DRC_SEEDS="1 2 ...
+22"``, which runs no draw that has its report:
 
 .. list-table::
    :header-rows: 1
@@ -514,30 +519,35 @@ top counts the windows by what lies under their centre (a1385c6):
    * - ``smu_tile``, the whole run and eight draws
      - 85 of 88 (97%)
      - 3
-   * - ``smu_top``, the whole run and ten draws
+   * - ``smu_top``, the whole run and 22 draws
+     - 1,029 of 1,125 (91%)
+     - 96
+   * - of the top's, over the tiles
+     - 635 of 704 (90%)
+     - 69
+   * - over the top's own cells
+     - 316 of 340 (93%)
+     - 24
+   * - over the SRAMs
+     - 78 of 81 (96%)
+     - 3
+   * - ``smu_top`` after the first ten draws, for comparison
      - 808 of 1,125 (72%)
      - 317
-   * - of the top's, over the tiles
-     - 472 of 704 (67%)
-     - 232
-   * - over the top's own cells
-     - 262 of 340 (77%)
-     - 78
-   * - over the SRAMs
-     - 74 of 81 (91%)
-     - 7
 
 The tile's draws saw the same 85 of its 88 windows as before (97%). The top's
-draws add fewer windows each time: 112 new windows in the first draw, 45 in the
-sixth and 25 in the tenth. The sign-off's draw favours the windows that hold
-more wires, so the sparse ones come up seldom; at this rate 90% of the top's
-windows would take many more draws than the ten run here, each of which took
-30 to 70 minutes of the machine. Of the 317 windows not yet seen, 232 lie over
-the tiles, whose own layout the tile's draws have seen on 85 of 88 windows;
-what those windows hold beyond the tile is the top's wiring above it and the
-tiles' abutment. No draw found a marker outside the classes that stock blocks
-break too (118,614 to 124,487 stock markers a top run, 16,865 to 18,743 a tile
-run, which the sign-off does not judge).
+draws add fewer windows each time: 112 new windows in the first draw, 25 in
+the tenth, 17 in the sixteenth and 10 in the 22nd. The sign-off's draw favours
+the windows that hold more wires, so the sparse ones come up seldom. Each of the
+twelve further top draws took 63 to 78 minutes with three or four running side
+by side; the first 8 to 12 minutes of each, reading the die and cutting its
+windows, run on one core, so draws started at different times kept the cores
+busy. Of the 96 windows not yet seen, 69 lie
+over the tiles, whose own layout the tile's draws have seen on 85 of 88
+windows. No draw found a marker outside the classes that stock blocks break
+too (116,335 to 126,194 stock markers a top run, 16,865 to 18,743 a tile run,
+which the sign-off does not judge): each of the 22 top draws and the eight tile
+draws ended with its one check, drc, passed.
 
 What failed on the way
 ----------------------

@@ -399,3 +399,15 @@ Routing and sign-off
      - 110,141
      - -
      - Power on the workload, section Rebuilt on a new machine
+   * - further DRC draws on the rebuilt layout, release 1.1
+     - a146184 layout, draws from 1f264ef
+     - top
+     - signoff run --only drc --seed 11 to 22 on the top: with the earlier runs, 1,029 of 1,125 windows
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 110,141
+     - -
+     - Power on the workload, section Rebuilt on a new machine

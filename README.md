@@ -117,12 +117,10 @@ Known weaknesses, each in its run record and in the release note:
   a 50 um lattice for each rail (integration notes, section Power).
 - The sign-off's DRC samples windows: 36 of the tile's 88 and 225 of the top's
   1,125 a run. On the release 1.1 layout, with eight further draws on the tile
-  and ten on the top, it has seen 85 of the tile's 88 windows (97%) and
-  808 of the top's 1,125 (72%), without a marker outside the
-  stock classes. The top is short of the 90% aimed at: the draw favours windows
-  with more wires, each further draw adds fewer, and most of the windows not
-  seen lie over the tiles, whose own layout the tile's draws have seen (run
-  record on power, section Rebuilt on a new machine).
+  and 22 on the top, it has seen 85 of the tile's 88 windows (97%) and
+  1,029 of the top's 1,125 (91%), without a marker outside the stock classes.
+  The 96 windows of the top not seen, 69 of them over the tiles, were not
+  checked (run record on power, section Rebuilt on a new machine).
 
 ## Building and testing
 
@@ -150,7 +148,10 @@ both levels, checked), `make hold-cells`, `make regfile-report`,
 `make power-estimate-tile` and `make power-estimate-top` (a stage's power with
 the last sign-off run's workload activity), `make supply-points` (copies the
 grid's feed points into the top's sign-off configuration), `make ir-estimate-top`
-(the design-time drop estimate of the grid), `make flat-timing`, `make clock-figures` and `make pictures`. Each stage
+(the design-time drop estimate of the grid), `make flat-timing`, `make clock-figures`, `make pictures` and `make drc-draws`
+(further DRC draws of the sign-off, one for each seed in `DRC_SEEDS` and level
+in `DRC_LEVELS`, each on `DRC_CORES` cores, and the windows that all runs have
+seen; the top's 1,029 took `DRC_SEEDS="1 2 ... 22"`). Each stage
 writes its database under `build/` and reruns only when the content of its
 inputs changes.
 
