@@ -118,9 +118,11 @@ Known weaknesses, each in its run record and in the release note:
 - The sign-off's DRC samples windows: 36 of the tile's 88 and 225 of the top's
   1,125 a run. On the release 1.1 layout, with eight further draws on the tile
   and 22 on the top, it has seen 85 of the tile's 88 windows (97%) and
-  1,029 of the top's 1,125 (91%), without a marker outside the stock classes.
-  The 96 windows of the top not seen, 69 of them over the tiles, were not
-  checked (run record on power, section Rebuilt on a new machine).
+  1,029 of the top's 1,125 (91%), without a marker outside the stock classes
+  (`make drc-draws`, seeds 1 to 10 from a1385c6 and 11 to 22 from 1f264ef, on
+  the layout that `make signoff` rebuilt at a146184). The 96 windows of the top not seen, 69 of
+  them over the tiles, were not checked (run record on power, section Rebuilt
+  on a new machine).
 
 ## Building and testing
 
