@@ -85,10 +85,10 @@ hold +12.1 ps at FF; insertion 286.9 to 385.5 ps and skew 98.6 ps (limit 100);
 SLVT 4.1% in the tile and 3.7% at the top; drop 0.25% in the tile, 1.33% and
 1.63% at the top; 238,735 routed cells; 6,528 hold cells. The tile is placed at
 50.3% in the core of release 1.0, against the requirements' 54%. DRC: with
-eight further draws on the tile and 22 on the top, the runs saw 85 of
-the tile's 88 windows (97%) and 1,029 of the top's 1,125 (91%),
-with no marker outside the stock classes. Of the top's 96 windows not seen,
-69 lie over the tiles (run record on power, section Rebuilt on a new machine).
+ten further draws on the tile and 34 on the top, the runs saw all 88 of the
+tile's windows and 1,094 of the top's 1,125 (97%), with no marker outside the
+stock classes. Of the top's 31 windows not seen, 22 lie over the tiles and 9
+over its own cells (run record on power, section Rebuilt on a new machine).
 
 On a new machine, ``make signoff`` from a clean checkout at a146184, which
 changes the flow only in a comment, rebuilt the same layout: SIGNOFF PASS at

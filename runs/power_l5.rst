@@ -500,15 +500,19 @@ kept up to 40 processes busy on the 15 cores, so its time says little about a
 run alone.
 
 The DRC draws were run again on this layout, beside the sign-off and after it,
-the top's in pairs or fours at first
-(``make -j2 drc-draws``, one target a seed since 246a3b9). The window count
-places each drawn window on the die's grid by the span of its vias, and at the
-top counts the windows by what lies under their centre (a1385c6). Ten draws on
-the top saw 808 of its 1,125 windows (72%); twelve more (seeds 11 to 22) brought it to
-1,029. Seeds 11 to 13 ran side by side on five cores each, then 14 to 22 in
+the top's in pairs or fours at first (``make -j2 drc-draws``, one target a
+seed since 246a3b9). The window count places each drawn window on the die's
+grid by the span of its vias, and at the top counts the windows by what lies
+under their centre (a1385c6). Ten draws on the top saw 808 of its 1,125
+windows (72%); twelve more (seeds 11 to 22) brought it to 1,029 (91%), and
+twelve more again (seeds 23 to 34, from d128c4f) to 1,094 (97%). Seeds 11 to
+13 ran side by side on five cores each; 14 to 22, and then 23 to 34, ran in
 four streams of one draw at a time on four cores each (``DRC_CORES``,
-1f264ef); the count is ``make drc-draws DRC_LEVELS=smu_top DRC_SEEDS="1 2 ...
-22"``, which runs no draw that has its report:
+1f264ef). The tile's eight draws had seen 85 of its 88 windows; two more
+(seeds 9 and 10, from d128c4f, on two cores each beside the top's streams)
+saw the last three. The counts are ``make drc-draws DRC_LEVELS=smu_top
+DRC_SEEDS="1 2 ... 34"`` and ``make drc-draws DRC_LEVELS=smu_tile
+DRC_SEEDS="1 2 ... 10"``, which run no draw that has its report:
 
 .. list-table::
    :header-rows: 1
@@ -516,37 +520,45 @@ four streams of one draw at a time on four cores each (``DRC_CORES``,
    * - Windows
      - Seen
      - Not seen
-   * - ``smu_tile``, the whole run and eight draws
+   * - ``smu_tile``, the whole run and ten draws
+     - 88 of 88 (100%)
+     - 0
+   * - ``smu_tile`` after eight draws, for comparison
      - 85 of 88 (97%)
      - 3
-   * - ``smu_top``, the whole run and 22 draws
+   * - ``smu_top``, the whole run and 34 draws
+     - 1,094 of 1,125 (97%)
+     - 31
+   * - of the top's, over the tiles
+     - 682 of 704 (97%)
+     - 22
+   * - over the top's own cells
+     - 331 of 340 (97%)
+     - 9
+   * - over the SRAMs
+     - 81 of 81 (100%)
+     - 0
+   * - ``smu_top`` after 22 draws, for comparison
      - 1,029 of 1,125 (91%)
      - 96
-   * - of the top's, over the tiles
-     - 635 of 704 (90%)
-     - 69
-   * - over the top's own cells
-     - 316 of 340 (93%)
-     - 24
-   * - over the SRAMs
-     - 78 of 81 (96%)
-     - 3
    * - ``smu_top`` after the first ten draws, for comparison
      - 808 of 1,125 (72%)
      - 317
 
-The tile's draws saw the same 85 of its 88 windows as before (97%). The top's
-draws add fewer windows each time: 112 new windows in the first draw, 25 in
-the tenth, 17 in the sixteenth and 10 in the 22nd. The sign-off's draw favours
-the windows that hold more wires, so the sparse ones come up seldom. Each of the
-twelve further top draws took 63 to 78 minutes with three or four running side
-by side; the first 8 to 12 minutes of each, reading the die and cutting its
-windows, run on one core, so draws started at different times kept the cores
-busy. Of the 96 windows not yet seen, 69 lie
-over the tiles, whose own layout the tile's draws have seen on 85 of 88
-windows. No draw found a marker outside the classes that stock blocks break
-too (116,335 to 126,194 stock markers a top run, 16,865 to 18,743 a tile run,
-which the sign-off does not judge): each of the 22 top draws and the eight tile
+The top's draws add fewer windows each time: 112 new windows in the first
+draw, 25 in the tenth, 10 in the 22nd, 3 to 10 in each of seeds 23 to 33 and
+none in the 34th. The sign-off's draw favours the windows that hold more
+wires, so the sparse ones come up seldom, and further draws would add few. The
+twelve top draws from 1f264ef took 63 to 78 minutes each with three or four
+running side by side, and the twelve from d128c4f 68 to 78 minutes (4,094 to
+4,700 s) four at a time; the first 8 to 12 minutes of each, reading the die
+and cutting its windows, run on one core, so draws started at different times
+kept the cores busy. The tile's seeds 9 and 10 took 1,450 and 1,640 s. Of the
+31 top windows not yet seen, 22 lie over the tiles, whose own layout the
+tile's draws have now seen in every window, and 9 over the top's own cells.
+No draw found a marker outside the classes that stock blocks break too
+(116,335 to 126,194 stock markers a top run, 16,865 to 18,743 a tile run,
+which the sign-off does not judge): each of the 34 top draws and the ten tile
 draws ended with its one check, drc, passed.
 
 What failed on the way

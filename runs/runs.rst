@@ -411,3 +411,15 @@ Routing and sign-off
      - 110,141
      - -
      - Power on the workload, section Rebuilt on a new machine
+   * - further DRC draws on the rebuilt layout, release 1.1
+     - a146184 layout, draws from d128c4f
+     - both
+     - signoff run --only drc --seed 9 and 10 on the tile and 23 to 34 on the top: with the earlier runs, 88 of 88 and 1,094 of 1,125 windows
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 110,141
+     - -
+     - Power on the workload, section Rebuilt on a new machine

@@ -33,12 +33,13 @@ and the check then passed on the same layout. On a new machine, `make
 signoff` from a clean checkout at a146184 (which changes the flow only in a
 comment) rebuilt the same layout: both levels SIGNOFF PASS, every sign-off
 figure as at ee6fb8e, our own checks passing. `signoff run --release` gave
-SIGNOFF PASS at both levels on the layout of ee6fb8e and was not run again (`runs/release_smu_tile.txt`,
-`runs/release_smu_top.txt`). `doc/release.rst` gives both releases: the changes, the
-hand-off views, the figures against every target, the known weaknesses and
-what was not checked: LVS at device level (the kit has no deck), antenna rules
-(the kit has none), crosstalk, electromigration and dynamic drop, the SRAMs
-beyond their typical models, and DRC on abutted copies.
+SIGNOFF PASS at both levels on the layout of ee6fb8e and was not run again
+(`runs/release_smu_tile.txt`, `runs/release_smu_top.txt`). `doc/release.rst`
+gives both releases: the changes, the hand-off views, the figures against
+every target, the known weaknesses and what was not checked: LVS at device
+level (the kit has no deck), antenna rules (the kit has none), crosstalk,
+electromigration and dynamic drop, the SRAMs beyond their typical models, and
+DRC on abutted copies.
 
 Figures below are from the run named, as the run records in `runs/` say
 (`runs/runs.rst` is the table).
@@ -116,13 +117,15 @@ Known weaknesses, each in its run record and in the release note:
 - The IR figures assume the compute unit feeds the macro at 16 um bump pads on
   a 50 um lattice for each rail (integration notes, section Power).
 - The sign-off's DRC samples windows: 36 of the tile's 88 and 225 of the top's
-  1,125 a run. On the release 1.1 layout, with eight further draws on the tile
-  and 22 on the top, it has seen 85 of the tile's 88 windows (97%) and
-  1,029 of the top's 1,125 (91%), without a marker outside the stock classes
-  (`make drc-draws`, seeds 1 to 10 from a1385c6 and 11 to 22 from 1f264ef, on
-  the layout that `make signoff` rebuilt at a146184). The 96 windows of the top not seen, 69 of
-  them over the tiles, were not checked (run record on power, section Rebuilt
-  on a new machine).
+  1,125 a run. On the release 1.1 layout, with ten further draws on the tile
+  and 34 on the top, it has seen all 88 of the tile's windows and 1,094 of the
+  top's 1,125 (97%), without a marker outside the stock classes
+  (`make drc-draws` on the layout that `make signoff` rebuilt at a146184:
+  tile seeds 1 to 8 and top seeds 1 to 10 from a1385c6, top seeds 11 to 22
+  from 1f264ef, tile seeds 9 and 10 and top seeds 23 to 34 from d128c4f). The
+  31 windows of the top not seen, 22 of them over the tiles and 9 over its own
+  cells, were not checked (run record on power, section Rebuilt on a new
+  machine).
 
 ## Building and testing
 
@@ -149,13 +152,15 @@ both levels, checked), `make hold-cells`, `make regfile-report`,
 `make power-breakdown` (power by unit and class from the sign-off's power run),
 `make power-estimate-tile` and `make power-estimate-top` (a stage's power with
 the last sign-off run's workload activity), `make supply-points` (copies the
-grid's feed points into the top's sign-off configuration), `make ir-estimate-top`
-(the design-time drop estimate of the grid), `make flat-timing`, `make clock-figures`, `make pictures` and `make drc-draws`
-(further DRC draws of the sign-off, one for each seed in `DRC_SEEDS` and level
-in `DRC_LEVELS`, each on `DRC_CORES` cores, and the windows that all runs have
-seen; the top's 1,029 took `DRC_SEEDS="1 2 ... 22"`). Each stage
-writes its database under `build/` and reruns only when the content of its
-inputs changes.
+grid's feed points into the top's sign-off configuration),
+`make ir-estimate-top` (the design-time drop estimate of the grid),
+`make flat-timing`, `make clock-figures`, `make pictures` and
+`make drc-draws` (further DRC draws of the sign-off, one for each seed in
+`DRC_SEEDS` and level in `DRC_LEVELS`, each on `DRC_CORES` cores, and the
+windows that all runs have seen; the top's 1,094 took
+`DRC_SEEDS="1 2 ... 34"` and the tile's 88 `DRC_SEEDS="1 2 ... 10"`). Each
+stage writes its database under `build/` and reruns only when the content of
+its inputs changes.
 
 The project needs:
 
