@@ -510,7 +510,9 @@ twelve more again (seeds 23 to 34, from d128c4f) to 1,094 (97%). Seeds 11 to
 four streams of one draw at a time on four cores each (``DRC_CORES``,
 1f264ef). The tile's eight draws had seen 85 of its 88 windows; two more
 (seeds 9 and 10, from d128c4f, on two cores each beside the top's streams)
-saw the last three. The counts are ``make drc-draws DRC_LEVELS=smu_top
+saw the last three, and the stream's third draw (seed 11) was stopped before
+its report and its folder removed, since every window had been seen. The
+counts are ``make drc-draws DRC_LEVELS=smu_top
 DRC_SEEDS="1 2 ... 34"`` and ``make drc-draws DRC_LEVELS=smu_tile
 DRC_SEEDS="1 2 ... 10"``, which run no draw that has its report:
 
