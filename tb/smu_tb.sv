@@ -983,6 +983,38 @@ module smu_tb;
       queue_wave(1, 1'b0, 8'h1F);
       wait_idle();
     end
+
+    // Loading waves that return before the tail of their set, with eight commands behind them
+    act_stall_pct = 0;
+    wgt_stall_pct = 80;
+    sink_mode = SINK_READY;
+    fill_weights(2);
+    fill_step(0, DENSE);
+    fill_step(1, FIRST_BLOCK);
+    queue_wave(2, 1'b1, 8'h30);
+    /* verilator unroll_disable */
+    for (int n = 0; n < 8; n++) begin
+      fill_weights(2);
+      fill_wave(2, SPARSE, 50);
+      queue_wave(2, n == 1, 8'h31 + 8'(n));
+    end
+    wait_idle();
+    fill_weights(4);
+    fill_wave(3, DENSE);
+    fill_step(3, ZERO);
+    queue_wave(4, 1'b1, 8'h40);
+    fill_weights(2);
+    fill_wave(2, ZERO);
+    queue_wave(2, 1'b1, 8'h41);
+    fill_wave(4, DENSE);
+    queue_wave(4, 1'b0, 8'h42);
+    /* verilator unroll_disable */
+    for (int n = 0; n < 6; n++) begin
+      fill_wave(2, SPARSE, 50);
+      queue_wave(2, 1'b0, 8'h43 + 8'(n));
+    end
+    wait_idle();
+    wgt_stall_pct = 0;
     check_counters("after the sparse waves");
   endtask
 
