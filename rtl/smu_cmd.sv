@@ -126,17 +126,36 @@ module smu_cmd (
   end
 
   // READY
+  // A slot is free once every reader has passed it: the activation writer, the
+  // weight writer, the loader, the result stream and the return of the wave's
+  // last beat. A loading wave can return before the weight writer and the loader
+  // have passed the tail of its set, so the port is ready only while every
+  // reader stays less than the depth behind the write pointer.
   // The ready register assumes that a command arrives whenever it is ready,
   // so no logic sits between cmd_valid and the queue state. It resets to one
   // because the port is masked during reset and the queue is empty after it.
   assign queued = write_ptr - return_ptr;
   assign total = queued + 4'(in_valid);
 
+  // The reader's distance from the write pointer at the next edge, with a
+  // command taken at this one whenever the port is ready.
+  function automatic logic [3:0] next_distance(logic [3:0] write, logic [3:0] read, logic written,
+                                               logic ready, logic taken);
+    return write - read + 4'(written) + 4'(ready) - 4'(taken);
+  endfunction
+
+  logic [4:0] reader_room;
+  assign reader_room[0] = next_distance(write_ptr, act_ptr, in_valid, cmd_ready_reg, act_cmd_take) < 4'(DEPTH);
+  assign reader_room[1] = next_distance(write_ptr, wgt_ptr, in_valid, cmd_ready_reg, wgt_cmd_take) < 4'(DEPTH);
+  assign reader_room[2] = next_distance(write_ptr, load_ptr, in_valid, cmd_ready_reg, load_cmd_take) < 4'(DEPTH);
+  assign reader_room[3] = next_distance(write_ptr, tag_ptr, in_valid, cmd_ready_reg, tag_cmd_take) < 4'(DEPTH);
+  assign reader_room[4] = next_distance(write_ptr, return_ptr, in_valid, cmd_ready_reg, wave_returned) < 4'(DEPTH);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cmd_ready_reg <= 1'b1;
     end else begin
-      cmd_ready_reg <= (total + 4'(cmd_ready_reg) - 4'(wave_returned)) < 4'(DEPTH);
+      cmd_ready_reg <= &reader_room;
     end
   end
 
@@ -165,6 +184,9 @@ module smu_cmd (
     if (!rst) begin
       assert (total <= 4'(DEPTH))
         else $error("command queue overflow");
+      assert (!(in_valid && (4'(write_ptr - act_ptr) == 4'(DEPTH) || 4'(write_ptr - wgt_ptr) == 4'(DEPTH)
+                             || 4'(write_ptr - load_ptr) == 4'(DEPTH) || 4'(write_ptr - tag_ptr) == 4'(DEPTH))))
+        else $error("command queue slot written before every reader passed it");
       assert (!(act_cmd_take && !act_cmd_valid))
         else $error("activation writer took a missing command");
       assert (!(wgt_cmd_take && !wgt_cmd_valid))
