@@ -332,6 +332,19 @@ clock-figures:
 	    || { grep -h "^figure:\|^flat:\|^clock figures:\|^Error" $(FLAT_OUT)/clock_figures.log; false; }
 	@grep -h "^figure:\|^flat:" $(FLAT_OUT)/clock_figures.log
 
+# PORT TIMING
+# The clock arrival that the top's port budgets count from, at each corner in a
+# session of its own, and the latest input and earliest change at the pins that
+# follow from each input's budget.
+.PHONY: port-timing
+PORT_TIMING := $(TOP)/port_timing_ss.txt $(TOP)/port_timing_ff.txt
+$(PORT_TIMING): export PORT_CORNER = $(patsubst port_timing_%.txt,%,$(notdir $@))
+$(PORT_TIMING): $(TOP)/final.odb FORCE
+	@rm -f $@
+	$(call layout_stage,scripts/port_timing.tcl,$(TOP),$(basename $(notdir $@)))
+port-timing: $(PORT_TIMING)
+	@cat $(PORT_TIMING)
+
 # HOLD CELLS
 # The hold repair's cells of each routed level, by the class of the ends that they
 # delay.
@@ -376,8 +389,8 @@ signoff:
 	$(MAKE) final-tile views-tile final-top || failed="$$failed layout"; \
 	signoff run signoff/smu_tile.toml --record || failed="$$failed smu_tile"; \
 	{ $(MAKE) check-supply-points && signoff run signoff/smu_top.toml --record; } || failed="$$failed smu_top"; \
-	for step in check-tile check-top flat-timing clock-figures hold-cells regfile-report power-breakdown reset-sim lane-sim \
-	    scan-sim-routed handoff; do \
+	for step in check-tile check-top flat-timing clock-figures port-timing hold-cells regfile-report power-breakdown \
+	    reset-sim lane-sim scan-sim-routed handoff; do \
 	    $(MAKE) $$step || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed in:$$failed"; false; }
