@@ -5,9 +5,15 @@ set skew_limit $::env(CLOCK_SKEW_LIMIT)
 
 # SINKS
 # Every register of either level and every SRAM clock pin. Clock gates are no sinks.
+# The SRAMs' Liberty models make them registers too, so they are taken out of the
+# registers and counted once, as SRAMs.
+proc is_flop {cell} {
+    set master [get_property $cell ref_name]
+    expr {![string match ICG* $master] && ![string match fakeram_* $master]}
+}
 set registers {}
 foreach cell [all_registers -cells] {
-    if {![string match ICG* [get_property $cell ref_name]]} {
+    if {[is_flop $cell]} {
         lappend registers $cell
     }
 }
@@ -18,7 +24,7 @@ if {[llength $srams] != 8} {
 set sinks {}
 foreach pin [all_registers -clock_pins] {
     set name [get_full_name $pin]
-    if {[string match ICG* [get_property [$pin instance] ref_name]]} {
+    if {![is_flop [$pin instance]]} {
         continue
     }
     lappend sinks [expr {[string match u_tile_*/* $name] ? "tile_flops" : "top_flops"}] $pin
