@@ -8,10 +8,10 @@ tile ``smu_tile``, eight single-port SRAMs and the top-level logic. The ports,
 formats and register map are given in the interface specification, and the sizes
 and budgets behind them in the specification.
 
-Every figure here was measured on the release layout, in ``make signoff`` or
-``make handoff`` at 4f28bac unless it names another run. Figures that rest on
-the kit's SRAM models, which are abstract and typical-only, are estimates and
-are marked as such.
+Every figure here was measured on the layout that ``make signoff`` signed off
+at 49027c5, in that run, unless it names another run. Figures that rest on the
+kit's SRAM models, which are abstract and typical-only, are estimates and are
+marked as such.
 
 Views
 =====
@@ -104,12 +104,15 @@ Port timing
 ===========
 
 The port budgets outside the macro are those of the specification, section
-Budgets. They are measured against the mean clock arrival at the macro's
-registers and assume a ``BUFx4_ASAP7_75t_R`` driving each input and a 10 fF load
-on each output. That arrival is 348.0 ps after the edge at the ``clk`` pin at SS
-and 222.5 ps at FF, without derates. Against the ``clk`` pin, an input with a
-budget of B ps outside may change no earlier than the arrival and must be valid
-B ps after it, and an output is valid B ps before the arrival of the next edge.
+Budgets. They assume a ``BUFx4_ASAP7_75t_R`` driving each input and a 10 fF load
+on each output, and count from the clock arrival at the reference register that
+the constraints choose at each corner: the top's register nearest the mean
+arrival at its flops. That arrival is 319.4 ps after the edge at the ``clk`` pin
+at SS and 205.7 ps at FF, without derates, and the ``pclk`` reference's is
+98.4 ps and 59.6 ps (``make port-timing``). Against the clock pin, an input with
+a budget of B ps outside may change no earlier than the arrival and must be
+valid B ps after it, and an output is valid B ps before the arrival of the next
+edge.
 
 .. list-table::
    :header-rows: 1
@@ -121,24 +124,32 @@ B ps after it, and an output is valid B ps before the arrival of the next edge.
      - Earliest input change at the pin, FF
    * - ``act_*``, ``wgt_*``
      - 520 ps
-     - 868 ps
-     - 222 ps
+     - 839 ps
+     - 206 ps
    * - ``res_*``
      - 425 ps
-     - 773 ps
-     - 222 ps
+     - 744 ps
+     - 206 ps
    * - ``cmd_*``
      - 375 ps
-     - 723 ps
-     - 222 ps
-   * - ``scan_in``, ``scan_out`` in functional mode
+     - 694 ps
+     - 206 ps
+   * - ``scan_in``, ``scan_out`` in functional mode, ``clk`` chains
      - 94 ps
-     - 442 ps
-     - 222 ps
+     - 413 ps
+     - 206 ps
    * - APB, against ``pclk``
      - 5,000 ps
-     - 5,000 ps plus the ``pclk`` arrival
-     - the ``pclk`` arrival
+     - 5,098 ps
+     - 60 ps
+   * - ``presetn``, against ``pclk``
+     - 4,000 ps
+     - 4,098 ps
+     - 60 ps
+   * - ``scan_in[18]``, ``scan_out[18]`` in functional mode, against ``pclk``
+     - 94 ps
+     - 192 ps
+     - 60 ps
 
 In scan shift every port has half of the 10 ns period. ``scan_en`` is held in
 each sign-off mode, and the layout timed it with 94 ps outside so that it can
@@ -172,20 +183,20 @@ the macro ``pclk`` has a small separate tree.
    * - Figure
      - Value
    * - ``clk`` insertion at SS, pin to registers
-     - 286.9 to 385.5 ps with the late derate (limit 595 ps), flat over both levels
-       (``make clock-figures``)
+     - 300.8 to 377.0 ps with the late derate (limit 595 ps), flat over both levels
+       (``make clock-figures`` at 4775ef0, on the same layout)
    * - ``clk`` mean arrival, no derate
-     - 313.0 ps at SS and 197.1 ps at FF at the top's flops, 309.7 ps and
-       205.5 ps at the tiles' first flops (the flow's final report)
+     - 319.4 ps at SS and 205.7 ps at FF at the top's flops, 308.7 ps and
+       204.2 ps at the tiles' first flops (the flow's final report)
    * - ``clk`` insertion at FF
-     - 200.0 to 226.3 ps at the top's flops and 181.1 to 234.5 ps at the SRAMs,
+     - 208.5 to 236.1 ps at the top's flops and 192.9 to 242.6 ps at the SRAMs,
        with the late derate (the flow's final report)
    * - ``clk`` skew over all registers and SRAMs
-     - 98.6 ps at SS (limit 100 ps), between the weight and result SRAMs,
-       clocked two stages early, and the activation SRAMs behind their clock
-       gates; 53.9 ps over the top's flops alone (the flow's final report)
+     - 76.2 ps at SS (limit 100 ps), from the earliest of the tiles' flops
+       (300.8 ps) to the latest SRAM (377.0 ps); 33.3 ps over the top's flops
+       alone (``make clock-figures`` at 4775ef0)
    * - ``pclk`` insertion at SS
-     - 113.7 to 116.0 ps
+     - 104.2 to 106.2 ps
 
 Reset
 =====
@@ -195,6 +206,10 @@ be asserted at any time, independent of the clocks, and either domain may be
 reset alone. Each reset should stay low for at least one period of its clock.
 Release is synchronized inside the macro, which takes two edges of the domain's
 clock. The interface specification gives what each reset does at the ports.
+
+The compute domain runs without ``pclk``. CTRL, and with it the counters and
+ERROR that it controls, is defined only once a ``pclk`` edge has come with
+``presetn`` low.
 
 Test
 ====
@@ -221,16 +236,10 @@ netlists in ``make signoff``.
    * - Chains
      - Length
      - Inversion
-   * - 0 to 15, even (tile t, chain 2t)
-     - 1,635
-     - inverting
-   * - 1 to 15, odd (tile t, chain 2t+1)
-     - 1,636
+   * - 0 to 15 (tile t, chains 2t and 2t+1)
+     - 1,468
      - not inverting
-   * - 16 (top, ``clk``)
-     - 2,345
-     - inverting
-   * - 17 (top, ``clk``)
+   * - 16 and 17 (top, ``clk``)
      - 2,346
      - not inverting
    * - 18 (top, ``pclk``)
@@ -256,15 +265,15 @@ the pads adds to the macro's and must be budgeted by the integrator.
    * - Figure
      - Value
    * - Eight SRAMs
-     - 42.6 mW together, their Liberty power behind their clock gates and
+     - 42.5 mW together, their Liberty power behind their clock gates and
        the requirements' 4.0 and 2.5 mW a macro (estimate)
    * - Eight tiles
      - 68.0 mW (8.494 mW each, the tile's sign-off on its workload at TT)
    * - Whole macro
-     - 125.9 mW on the sustained workload at TT, tiles and SRAMs included
+     - 125.7 mW on the sustained workload at TT, tiles and SRAMs included
        (estimate, through the SRAMs)
    * - The top's own cells
-     - 15.4 mW, of it 0.07 mW leakage and 2.89 mW in the clock tree
+     - 15.2 mW, of it 0.07 mW leakage and 2.81 mW in the clock tree
        (``make power-breakdown``)
    * - M9 strap positions
      - Every 6 um, VDD centred at x = 8.16 to 440.16 um (73 straps) and VSS

@@ -295,8 +295,9 @@ Normal operation
 A wave needs its command, its 16 x S activation beats and, with the load bit,
 its 32 x S weight beats. The unit computes the wave's steps as the beats arrive,
 drains the result and returns it on the result stream. A loading wave's steps
-start as its weight pairs arrive, not after the whole set. Its set then stays
-resident for the waves that follow.
+start as its weight pairs arrive, not after the whole set, and it may return its
+result before the last beats of its set are taken. The rest of the set is still
+taken, and the set stays resident for the waves that follow.
 
 The activation buffer holds two waves, so the unit takes the next wave's command
 and activations while it computes the current one. Back-to-back waves are then
@@ -375,7 +376,8 @@ Register map
      - CYCLES
      - ``clk``
      - RO
-     - ``clk`` cycles with STATUS.busy = 1
+     - ``clk`` cycles with STATUS.busy = 1, both ends counted: a busy
+       period from edge e1 to edge e2 adds e2 - e1 + 1
    * - 0x014
      - BLOCKS
      - ``clk``
@@ -417,7 +419,8 @@ Addresses 0x020 to 0xFFC are unmapped. Bits not listed below read as 0.
    * - STATUS
      - 0
      - busy
-     - A command has been taken whose last result beat has not been taken
+     - 1 from the ``clk`` edge that takes a command until the edge after the
+       one that takes the last result beat of every command taken
    * - STATUS
      - 4:1
      - pending
@@ -446,20 +449,23 @@ Addresses 0x020 to 0xFFC are unmapped. Bits not listed below read as 0.
 
 A nonzero block is one row's four activations of one block index and step that
 are not all zero. The counters are 32 bits wide and wrap. When count_stop and
-count_clear are both 1 the counters read zero. An error bit is set within a few
-``clk`` cycles of its event and always before the last result beat of the wave
-concerned is offered. A compute reset clears ERROR and the counters.
+count_clear are both 1 the counters read zero. ACT_TLAST, WGT_TLAST and
+CMD_RSVD are set at the second ``clk`` edge after the one that takes the beat or
+command concerned, and NO_WEIGHTS before the last result beat of its wave is
+offered. A compute reset clears ERROR and the counters.
 
-A CTRL write reaches the ``clk`` domain through a two-flop synchronizer, so its
-effect starts within 4 ``clk`` cycles of the ``pclk`` edge that completes the
-write. A testbench must not rely on the exact cycle.
+CTRL takes the written value at the ``pclk`` edge that ends the write's setup
+phase. Its bits reach the ``clk`` domain through two-flop synchronizers, and the
+counters and ERROR follow them from one of the first four ``clk`` edges after
+that ``pclk`` edge. A testbench must not rely on the exact edge.
 
 Access timing
 -------------
 
 An access starts with a setup phase (``psel`` = 1, ``penable`` = 0) and ends in
 the access-phase cycle in which ``pready`` is 1. ``pready``, ``pslverr`` and
-``prdata`` come from ``pclk`` registers, so they change only at ``pclk`` edges.
+``prdata`` come from ``pclk`` registers, so they change only at ``pclk`` edges,
+except that ``pready`` falls as soon as ``presetn`` falls.
 ``prdata`` is defined only in the completing cycle of a read and ``pslverr``
 only in a completing cycle.
 
@@ -685,6 +691,11 @@ phase falls in the first ``pclk`` cycle after ``presetn`` rises, completes
 normally. It sees wait states until the APB logic leaves reset at the third
 ``pclk`` edge after the rise, even for a register that otherwise answers without
 wait states.
+
+An APB reset clears the synchronized compute-reset flag. While a compute reset
+is still in progress, the flag shows it again from the second ``pclk`` edge
+after the APB logic leaves reset, and an access to a ``clk``-domain register in
+between waits and then completes with ``pslverr`` = 1.
 
 Test ports
 ==========
