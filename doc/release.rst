@@ -2,6 +2,31 @@
 Releases
 ========
 
+After release 1.1
+=================
+
+Main carries one design change since release 1.1, and no release has been made
+of it yet.
+
+- The command queue keeps a slot until every reader has passed it: the
+  activation writer, the weight writer, the loader, the result stream and the
+  return of the wave's last beat. Releases 1.0 and 1.1 freed the slot on the
+  return alone. A loading wave returns before the tail of its set when its last
+  step is sparse or zero, and with eight commands behind it the next command
+  overwrote the slot that the loader still read. The unit then hung, or later
+  waves computed with zero weights.
+- The top was laid out again with the change; the tile keeps release 1.1's
+  layout. ``make signoff`` at 49027c5 gave SIGNOFF PASS at both levels, with
+  our own checks passing.
+  ``signoff run --release`` gave SIGNOFF PASS at both levels on that layout.
+- Figures that moved at the top: setup +66.6 ps and hold +12.7 ps at sign-off;
+  flat hold +21.1 ps at SS and +2.8 ps at FF; insertion 300.8 to 377.0 ps and
+  skew 76.2 ps; SLVT 4.2%; 238,788 routed cells and 6,901 hold cells; the macro
+  125.7 mW on the workload. The throughput figures, the tile's figures, the
+  outline and the pins are unchanged (run record on the command queue).
+- ``make port-timing`` reports the clock arrival that the port budgets count
+  from, and the clock figures count each SRAM once.
+
 Release 1.1
 ===========
 

@@ -113,10 +113,14 @@ SRAMs, clock gates and synchronizers sit behind wrappers (``smu_sram_256x128``,
 Data flow
 =========
 
-A wave starts with its command. The activation writer stores the wave's beats in
-one bank of the activation buffer and sets one all-zero bit for each word whose
-256 bits are zero. While it fills one bank, the scanner reads the other, so no
-SRAM is read and written in the same cycle. Waves alternate between the banks.
+A wave starts with its command. The command queue holds eight commands. A slot
+is free once the activation writer, the weight writer, the loader and the result
+stream have all passed it and the wave's last result beat has been taken, so a
+loading wave that returns early keeps its slot until its whole set is stored and
+loaded. The activation writer stores the wave's beats in one bank of the
+activation buffer and sets one all-zero bit for each word whose 256 bits are
+zero. While it fills one bank, the scanner reads the other, so no SRAM is read
+and written in the same cycle. Waves alternate between the banks.
 
 The scanner reads one word a cycle (one block from each of eight rows) and skips
 words whose zero bit is set. It passes the nonzero blocks of each word into the

@@ -423,3 +423,15 @@ Routing and sign-off
      - 110,141
      - -
      - Power on the workload, section Rebuilt on a new machine
+   * - command queue mend, the top laid out again
+     - 49027c5 (layout from the sources of aeeca63)
+     - both
+     - SIGNOFF PASS at both levels; own checks passed; the tile's layout is release 1.1's
+     - tile +39.1, top +66.6
+     - 0
+     - tile +2.1, top +12.7
+     - 0 (746 gcell edges over the adjusted capacity, all with free tracks)
+     - 0
+     - 110,141
+     - 25,127 and 31,810
+     - Command queue; signoff_smu_tile.txt, signoff_smu_top.txt

@@ -23,18 +23,18 @@ smu_top,bench_half_step_cycles,16
 smu_top,bench_lanes,5
 smu_top,bench_load_step_cycles,32
 smu_top,bench_store_wave_cycles,128
-smu_top,cell_area_um2,4692.34
+smu_top,cell_area_um2,4720.13
 smu_top,core_area_um2,42556.6
 smu_top,dense_step_ratio,1.00078
 smu_top,die_area_um2,110141
 smu_top,excepted_endpoints,4481
 smu_top,exceptions,13
 smu_top,half_step_ratio,1.25
-smu_top,hold_slack_ns,0.012973
+smu_top,hold_slack_ns,0.012729
 smu_top,max_delays_ns,0.943
 smu_top,period_ns,0.943
-smu_top,power_mw,125.911
-smu_top,setup_slack_ns,0.057802
-smu_top,synth_cells,23043
-smu_top,timed_endpoints,25496
-smu_top,wire_length_um,710336
+smu_top,power_mw,125.675
+smu_top,setup_slack_ns,0.066559
+smu_top,synth_cells,23117
+smu_top,timed_endpoints,25499
+smu_top,wire_length_um,702356

@@ -23,48 +23,51 @@ only to the pairs that are written. On the workload the tile draws 8.494 mW
 (9.444 in 1.0) and the macro 125.9 mW (145.7), within the release's own goals
 of 8.50 and 131.1 mW (run record on power).
 
-`make signoff` rebuilt both levels to GDS from a clean checkout at 82ceb6e and,
-at ee6fb8e, which only takes the met goals off the pending list, ran the
-sign-off and our own checks again on that layout: SIGNOFF PASS for `smu_tile`
-and `smu_top` (`runs/signoff_smu_tile.txt`, `runs/signoff_smu_top.txt`). Our
-own checks passed but the tile's layout check, which failed on the
-utilization of the kept core; 90f0975 makes that shortfall a listed waiver,
-and the check then passed on the same layout. On a new machine, `make
-signoff` from a clean checkout at a146184 (which changes the flow only in a
-comment) rebuilt the same layout: both levels SIGNOFF PASS, every sign-off
-figure as at ee6fb8e, our own checks passing. `signoff run --release` gave
-SIGNOFF PASS at both levels on the layout of ee6fb8e and was not run again
-(`runs/release_smu_tile.txt`, `runs/release_smu_top.txt`). `doc/release.rst`
-gives both releases: the changes, the hand-off views, the figures against
-every target, the known weaknesses and what was not checked: LVS at device
-level (the kit has no deck), antenna rules (the kit has none), crosstalk,
-electromigration and dynamic drop, the SRAMs beyond their typical models, and
-DRC on abutted copies.
+Main carries one design change since release 1.1: the command queue keeps a
+slot until every reader has passed it. In releases 1.0 and 1.1 a loading wave
+that returned before the tail of its weight set could lose its slot once eight
+commands stood behind it, and the unit then hung or computed later waves with
+zero weights; the testbench's run `sparse` drives that case. The top was laid
+out again with the change. The tile, which the change does not touch, has
+release 1.1's layout.
+
+`make signoff` at 49027c5, on a new machine, signed off both levels: SIGNOFF
+PASS for `smu_tile` and `smu_top` (`runs/signoff_smu_tile.txt`,
+`runs/signoff_smu_top.txt`), and our own checks passed, the tile's layout check
+with its one listed waiver. Its layout stages had been built from the same
+sources earlier on the same machine and were up to date (run record on the
+command queue). `signoff run --release` then gave SIGNOFF PASS at both levels
+on this layout (`runs/release_smu_tile.txt`, `runs/release_smu_top.txt`).
+`doc/release.rst` gives both releases and the change since: what changed, the
+hand-off views, the figures against every target, the known weaknesses and what
+was not checked: LVS at device level (the kit has no deck), antenna rules (the
+kit has none), crosstalk, electromigration and dynamic drop, the SRAMs beyond
+their typical models, and DRC on abutted copies.
 
 Figures below are from the run named, as the run records in `runs/` say
 (`runs/runs.rst` is the table).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Clock at SS with 5% OCV and 28 ps uncertainty | 943 ps | every check passed: tile setup +39.1 ps, hold +2.1 ps; top setup +57.8 ps, hold +13.0 ps (worst over SS, TT and FF) | `make signoff` at ee6fb8e |
+| Clock at SS with 5% OCV and 28 ps uncertainty | 943 ps | every check passed: tile setup +39.1 ps, hold +2.1 ps; top setup +66.6 ps, hold +12.7 ps (worst over SS, TT and FF) | `make signoff` at 49027c5 |
 | Dense step time x L / 128 | at most 1.01 | 1.001 (25.62 cycles at L = 5) | testbench run `workload` |
 | Half-zero step | recorded | 16.00 cycles | testbench run `workload` |
 | Weight-loading dense step | 32 cycles | 32.00 cycles | testbench run `loading` |
 | Lanes a tile | 3 to 6, nearest 28,000 cells | 5 (25,324 cells synthesized) | lane trial |
-| Cells, whole macro | about 239,000 | 232,753 placed (8 x 25,127 + 31,737), 238,735 routed (8 x 25,635 + 33,655) | `make signoff` at ee6fb8e |
-| Hold cells, whole macro | none set | 6,528 (8 x 565 + 2,008) | `make hold-cells` in `make signoff` at ee6fb8e |
-| SLVT share | at most 32% of cells | tile 4.1%, top 3.7% (routed) | `make signoff` at ee6fb8e |
-| Insertion delay, clk pin to every flop and SRAM | at most 595 ps | 286.9 to 385.5 ps at SS (late) over 28,197 sinks | `make clock-figures` in `make signoff` at ee6fb8e |
-| Skew over the same sinks | 100 ps | 98.6 ps (the SRAMs both earliest and latest; the tiles' flops 303.9 to 336.9 ps) | `make clock-figures` in `make signoff` at ee6fb8e |
-| Flat timing, both levels with parasitics | no negative slack | both modes: setup +35.3 ps and hold +25.9 ps at SS; hold +12.1 ps at FF | `make flat-timing` in `make signoff` at ee6fb8e |
-| Register-file read ports, routed tile | report each | from storage, worst +70.8 ps (accumulator port 2) and +64.7 ps (weight read 4) | `make regfile-report` in `make signoff` at ee6fb8e |
-| Register files' share of the tile | report | weight file 11.1% and accumulator file 17.0% of the die, 4.6% and 27.5% of its power | `make regfile-report` in `make signoff` at ee6fb8e |
-| Tile outline | about 3:2 at 54% | 106.92 x 72.09 um (1.48:1, 7,708 um2, limit 7,715), release 1.0's core kept, 50.3% placed (a listed waiver) | `make signoff` at ee6fb8e |
-| Top outline | the plan's 430 x 200 um, SRAMs upright | 445.82 x 247.05 um (110,141 um2, limit 110,150) | `make signoff` at ee6fb8e |
-| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.7% and 97.6% | `make signoff` at ee6fb8e |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20, tile 29 of 30 and 20 of 20 | `make signoff` at ee6fb8e |
-| Tile power and IR drop | IR at most 1%; release goal 8.50 mW | 8.494 mW, 0.25% VDD and 0.26% VSS | `make signoff` at ee6fb8e |
-| Top power and IR drop | IR at most 2%; release goal 131.1 mW | 125.9 mW with the tiles, 1.33% VDD and 1.63% VSS, fed at 16 um bump pads on a 50 um lattice | `make signoff` at ee6fb8e |
+| Cells, whole macro | about 239,000 | 232,826 placed (8 x 25,127 + 31,810), 238,788 routed (8 x 25,635 + 33,708) | `make signoff` at 49027c5 |
+| Hold cells, whole macro | none set | 6,901 (8 x 565 + 2,381) | `make hold-cells` in `make signoff` at 49027c5 |
+| SLVT share | at most 32% of cells | tile 4.1%, top 4.2% (routed) | `make signoff` at 49027c5 |
+| Insertion delay, clk pin to every flop and SRAM | at most 595 ps | 300.8 to 377.0 ps at SS (late) over 28,190 sinks | `make clock-figures` at 4775ef0, on the layout of 49027c5 |
+| Skew over the same sinks | 100 ps | 76.2 ps (the tiles' flops 300.8 to 341.2 ps, the top's 328.7 to 362.0 ps, the SRAMs 306.8 to 377.0 ps) | `make clock-figures` at 4775ef0, on the layout of 49027c5 |
+| Flat timing, both levels with parasitics | no negative slack | both modes: setup +35.3 ps and hold +21.1 ps at SS; hold +2.8 ps at FF | `make flat-timing` in `make signoff` at 49027c5 |
+| Register-file read ports, routed tile | report each | from storage, worst +70.8 ps (accumulator port 2) and +64.7 ps (weight read 4) | `make regfile-report` in `make signoff` at 49027c5 |
+| Register files' share of the tile | report | weight file 11.1% and accumulator file 17.0% of the die, 4.6% and 27.5% of its power | `make regfile-report` in `make signoff` at 49027c5 |
+| Tile outline | about 3:2 at 54% | 106.92 x 72.09 um (1.48:1, 7,708 um2, limit 7,715), release 1.0's core kept, 50.3% placed (a listed waiver) | `make signoff` at 49027c5 |
+| Top outline | the plan's 430 x 200 um, SRAMs upright | 445.82 x 247.05 um (110,141 um2, limit 110,150) | `make signoff` at 49027c5 |
+| Coverage | 90% of lines and branches | tile 100% and 100%, top 98.7% and 97.6% | `make signoff` at 49027c5 |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 and 18 of 20, tile 29 of 30 and 20 of 20 | `make signoff` at 49027c5 |
+| Tile power and IR drop | IR at most 1%; release goal 8.50 mW | 8.494 mW, 0.25% VDD and 0.26% VSS | `make signoff` at 49027c5 |
+| Top power and IR drop | IR at most 2%; release goal 131.1 mW | 125.7 mW with the tiles, 1.33% VDD and 1.63% VSS, fed at 16 um bump pads on a 50 um lattice | `make signoff` at 49027c5 |
 
 The SRAM models of the kit are abstract and characterized at the typical corner
 only, so every timing, power and IR figure through an SRAM is an estimate.
@@ -78,19 +81,21 @@ closure of the hold padding at its causes (run record on the closure at cause),
 the register-file report, the hand-off views (`make handoff`) and, in release
 1.1, the power breakdown, the clock gates of the SRAMs and the zero bits, the
 radix-4 lanes, the weight file's write word by group and the release's power
-goals (run record on power).
+goals (run record on power), and after it the command queue's slot rule with
+the top laid out again (run record on the command queue).
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff` on each and then our own checks: the layout checks of both levels,
-flat timing, the clock figures, the hold cells by class, the register-file
-report, the power breakdown, the four-state reset simulation, the lane bench,
+flat timing, the clock figures, the port timing (`make port-timing`), the hold
+cells by class, the register-file report, the power breakdown, the four-state reset simulation, the lane bench,
 the scan shift simulation through every chain of the routed netlists of both
 levels, and the hand-off with its view and edge checks. In the runs from a
 clean checkout seen so far it took 74 to 157 minutes on 15 cores when it had
 the machine to itself: 74 at commit 8f8509b, 90 at 4f28bac and 157 at 3923a79.
 The runs of release 1.1 shared the machine with DRC draws and CI (233 minutes
 at a146184, beside up to 40 busy processes), so their times are not
-comparable. Our own checks were each seen to fail on a bad input once (run
+comparable. At 49027c5 it found the layout already built and took 85 minutes
+for the two sign-off runs and our own checks. Our own checks were each seen to fail on a bad input once (run
 records on the testbench, the top's sign-off, the closure, the register files
 and power).
 
@@ -108,24 +113,22 @@ Known weaknesses, each in its run record and in the release note:
   to their Liberty power (13.5 mW in release 1.1), where the requirements give
   the fixed figures alone for the drop analysis; a row of our own in
   `signoff/pending` says so.
-- The top's own logic routes at 33,655 cells against the 15,000 of the
+- The top's own logic routes at 33,708 cells against the 15,000 of the
   estimate, mostly repeaters of the broadcast and slew buffers; the macro
-  routes at 238,735 against the requirements' 239,000.
+  routes at 238,788 against the requirements' 239,000.
 - Registers behind the stream inputs still carry hold cells (the class "other"
   of the closure record): their budgets allow no hold time at the mean clock
-  arrival, and they are clocked after it.
+  arrival, and they are clocked after it. Flat hold at FF is +2.8 ps at one of
+  them (the activation input register of bit 233).
 - The IR figures assume the compute unit feeds the macro at 16 um bump pads on
   a 50 um lattice for each rail (integration notes, section Power).
 - The sign-off's DRC samples windows: 36 of the tile's 88 and 225 of the top's
-  1,125 a run. On the release 1.1 layout, with ten further draws on the tile
-  and 34 on the top, it has seen all 88 of the tile's windows and 1,094 of the
-  top's 1,125 (97%), without a marker outside the stock classes
-  (`make drc-draws` on the layout that `make signoff` rebuilt at a146184:
-  tile seeds 1 to 8 and top seeds 1 to 10 from a1385c6, top seeds 11 to 22
-  from 1f264ef, tile seeds 9 and 10 and top seeds 23 to 34 from d128c4f). The
-  31 windows of the top not seen, 22 of them over the tiles and 9 over its own
-  cells, were not checked (run record on power, section Rebuilt on a new
-  machine).
+  1,125 a run. On release 1.1's layout, whose tile the present build repeats
+  with the same recorded figures, ten further draws on the tile and 34 on the
+  top saw all 88 of the tile's windows and 1,094 of the top's 1,125 (97%),
+  without a marker outside the stock classes (run record on power, section
+  Rebuilt on a new machine). The top's present layout has been checked in the
+  sign-off's own windows only (run record on the command queue).
 
 ## Building and testing
 
@@ -154,7 +157,9 @@ both levels, checked), `make hold-cells`, `make regfile-report`,
 the last sign-off run's workload activity), `make supply-points` (copies the
 grid's feed points into the top's sign-off configuration),
 `make ir-estimate-top` (the design-time drop estimate of the grid),
-`make flat-timing`, `make clock-figures`, `make pictures` and
+`make flat-timing`, `make clock-figures`, `make port-timing` (the clock
+arrival that the top's port budgets count from, at SS and FF), `make pictures`
+and
 `make drc-draws` (further DRC draws of the sign-off, one for each seed in
 `DRC_SEEDS` and level in `DRC_LEVELS`, each on `DRC_CORES` cores, and the
 windows that all runs have seen; the top's 1,094 took
