@@ -22,9 +22,9 @@ weights), and the writer's overwrite rule then compared against a sequence
 number that had moved on and never freed the rest of the set (``wgt_tready``
 and ``act_tready`` stayed low).
 
-The locked testbench's run ``sparse`` now ends with both cases. With the
-locked copy and the RTL of ef13bc8 it failed (Poppy, seed 1): wave 33's results
-were wrong from its first beat, and the run stopped after 20 errors.
+The locked testbench's run ``sparse`` now ends with both cases. With the locked
+copy and the RTL of ef13bc8 it failed in the simulator (seed 1): wave 33's
+results were wrong from its first beat, and the run stopped after 20 errors.
 
 The mend
 --------
