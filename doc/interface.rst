@@ -376,8 +376,8 @@ Register map
      - CYCLES
      - ``clk``
      - RO
-     - ``clk`` cycles with STATUS.busy = 1, both ends counted: a busy
-       period from edge e1 to edge e2 adds e2 - e1 + 1
+     - ``clk`` cycles with STATUS.busy = 1: a busy period from edge e1 to
+       edge e2 adds e2 - e1
    * - 0x014
      - BLOCKS
      - ``clk``
