@@ -87,17 +87,17 @@ the top laid out again (run record on the command queue).
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff` on each and then our own checks: the layout checks of both levels,
 flat timing, the clock figures, the port timing (`make port-timing`), the hold
-cells by class, the register-file report, the power breakdown, the four-state reset simulation, the lane bench,
-the scan shift simulation through every chain of the routed netlists of both
-levels, and the hand-off with its view and edge checks. In the runs from a
-clean checkout seen so far it took 74 to 157 minutes on 15 cores when it had
-the machine to itself: 74 at commit 8f8509b, 90 at 4f28bac and 157 at 3923a79.
-The runs of release 1.1 shared the machine with DRC draws and CI (233 minutes
-at a146184, beside up to 40 busy processes), so their times are not
-comparable. At 49027c5 it found the layout already built and took 85 minutes
-for the two sign-off runs and our own checks. Our own checks were each seen to fail on a bad input once (run
-records on the testbench, the top's sign-off, the closure, the register files
-and power).
+cells by class, the register-file report, the power breakdown, the four-state
+reset simulation, the lane bench, the scan shift simulation through every chain
+of the routed netlists of both levels, and the hand-off with its view and edge
+checks. In the runs from a clean checkout seen so far it took 74 to 157 minutes
+on 15 cores when it had the machine to itself: 74 at commit 8f8509b, 90 at
+4f28bac and 157 at 3923a79. The runs of release 1.1 shared the machine with DRC
+draws and CI (233 minutes at a146184, beside up to 40 busy processes), so their
+times are not comparable. At 49027c5 it found the layout already built and took
+85 minutes for the two sign-off runs and our own checks. Our own checks were
+each seen to fail on a bad input once (run records on the testbench, the top's
+sign-off, the closure, the register files, power and the command queue).
 
 Known weaknesses, each in its run record and in the release note:
 
