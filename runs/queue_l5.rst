@@ -145,15 +145,43 @@ DRC windows
 -----------
 
 The sign-off and release runs checked 225 of the top's 1,125 windows on this
-layout, with no marker outside the stock classes. The tile's layout is the one
-that the draws of the run record on power covered in all 88 windows; this build
-gave the same recorded figures and the same placed picture, and its GDS was not
-compared with that build's.
+layout. Twelve further draws on the top (``make -j3 drc-draws
+DRC_LEVELS=smu_top DRC_SEEDS="1 2 ... 12" DRC_CORES=5``, from 6e28407 on, three
+at a time on five cores each, the first three on four cores beside the tile's
+release run and CI) took 1,611 to 2,370 s each. Every draw's DRC check passed,
+with 119,640 to 128,713 markers a draw in the stock classes and none outside
+them. With the whole run they saw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Windows of ``smu_top``
+     - Seen
+     - Not seen
+   * - all
+     - 876 of 1,125 (78%)
+     - 249
+   * - over the tiles
+     - 521 of 704 (74%)
+     - 183
+   * - over the top's own cells
+     - 280 of 340 (82%)
+     - 60
+   * - over the SRAMs
+     - 75 of 81 (93%)
+     - 6
+
+New windows fell from 112 in the first draw to 27 in the twelfth. The windows
+not seen were not checked. The tile's layout is the one that the draws of the
+run record on power covered in all 88 windows; this build gave the same
+recorded figures and the same placed picture, and its GDS was not compared
+with that build's.
 
 Not done
 --------
 
 - The top was laid out again rather than mended by an ECO on the released
   database, which this machine did not have.
+- 249 of the top's 1,125 DRC windows were not drawn on this layout.
 - Flat hold at FF is +2.8 ps, on the stream input registers that the README
   lists as clocked after the mean arrival; it was left as it is.

@@ -435,3 +435,15 @@ Routing and sign-off
      - 110,141
      - 25,127 and 31,810
      - Command queue; signoff_smu_tile.txt, signoff_smu_top.txt
+   * - DRC draws on the top laid out again
+     - 49027c5 layout, draws from 6e28407 on
+     - top
+     - signoff run --only drc --seed 1 to 12: with the whole run, 876 of 1,125 windows
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 110,141
+     - -
+     - Command queue, section DRC windows

@@ -127,8 +127,13 @@ Known weaknesses, each in its run record and in the release note:
   with the same recorded figures, ten further draws on the tile and 34 on the
   top saw all 88 of the tile's windows and 1,094 of the top's 1,125 (97%),
   without a marker outside the stock classes (run record on power, section
-  Rebuilt on a new machine). The top's present layout has been checked in the
-  sign-off's own windows only (run record on the command queue).
+  Rebuilt on a new machine). On the top's present layout, the whole run and
+  twelve further draws saw 876 of its 1,125 windows (78%), with no marker
+  outside the stock classes
+  (`make drc-draws DRC_LEVELS=smu_top DRC_SEEDS="1 2 ... 12"` from 6e28407 on);
+  the 249 windows not seen, 183 of them over the tiles, 60 over the top's own
+  cells and 6 over the SRAMs, were not checked (run record on the command
+  queue).
 
 ## Building and testing
 
@@ -157,15 +162,14 @@ both levels, checked), `make hold-cells`, `make regfile-report`,
 the last sign-off run's workload activity), `make supply-points` (copies the
 grid's feed points into the top's sign-off configuration),
 `make ir-estimate-top` (the design-time drop estimate of the grid),
-`make flat-timing`, `make clock-figures`, `make port-timing` (the clock
-arrival that the top's port budgets count from, at SS and FF), `make pictures`
-and
+`make flat-timing`, `make clock-figures`, `make port-timing` (the clock arrival
+that the top's port budgets count from, at SS and FF), `make pictures` and
 `make drc-draws` (further DRC draws of the sign-off, one for each seed in
 `DRC_SEEDS` and level in `DRC_LEVELS`, each on `DRC_CORES` cores, and the
-windows that all runs have seen; the top's 1,094 took
-`DRC_SEEDS="1 2 ... 34"` and the tile's 88 `DRC_SEEDS="1 2 ... 10"`). Each
-stage writes its database under `build/` and reruns only when the content of
-its inputs changes.
+windows that all runs have seen; on release 1.1's layout the top's 1,094 took
+`DRC_SEEDS="1 2 ... 34"` and the tile's 88 `DRC_SEEDS="1 2 ... 10"`, and on the
+present top 876 took `DRC_SEEDS="1 2 ... 12"`). Each stage writes its database
+under `build/` and reruns only when the content of its inputs changes.
 
 The project needs:
 
