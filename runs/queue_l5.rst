@@ -40,8 +40,8 @@ passed.
 ``make function-top`` on the mended RTL passed lock, design, bench (15 of 15),
 mutants and coverage, with the workload's figures unchanged:
 ``bench_dense_step_cycles=25.62 bench_half_step_cycles=16 bench_cycles=8243
-bench_load_step_cycles=32 bench_store_wave_cycles=128``. In the throughput runs
-the returns are the pointer that lags, so the rule adds no wait there. The two
+bench_load_step_cycles=32 bench_store_wave_cycles=128``, so the rule added no
+wait in the throughput runs. The two
 control survivors at the top are the ones that the run record on the testbench
 answers (the lane's stage-1 gate enable and the feeder's drain-valid reset);
 their line numbers moved with release 1.1.
