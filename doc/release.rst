@@ -17,10 +17,10 @@ of it yet.
   waves computed with zero weights.
 - The top was laid out again with the change; the tile keeps release 1.1's
   layout. ``make signoff`` at 49027c5 gave SIGNOFF PASS at both levels, with
-  our own checks passing.
-  ``signoff run --release`` gave SIGNOFF PASS at both levels on that layout.
-  The whole run and twelve further DRC draws saw 876 of the top's 1,125
-  windows (78%), with no marker outside the stock classes.
+  our own checks passing, and ``signoff run --release`` gave SIGNOFF PASS at
+  both levels on that layout. The whole run and twelve further DRC draws saw
+  876 of the top's 1,125 windows (78%), with no marker outside the stock
+  classes.
 - Figures that moved at the top: setup +66.6 ps and hold +12.7 ps at sign-off;
   flat hold +21.1 ps at SS and +2.8 ps at FF; insertion 300.8 to 377.0 ps and
   skew 76.2 ps; SLVT 4.2%; 238,788 routed cells and 6,901 hold cells; the macro

@@ -116,6 +116,14 @@ Testbench and mutant runs
      - c9cc170
      - lock, design, bench and mutants passed, one survivor
      - Testbench and mutants at five lanes
+   * - locked testbench, run ``sparse``, before the command queue mend
+     - 206ba27
+     - failed: wave 33's results wrong, stopped after 20 errors
+     - Command queue
+   * - ``make function-top`` on the command queue mend
+     - aeeca63
+     - lock, design, bench (15 of 15), mutants and coverage passed, two control survivors, throughput figures unchanged
+     - Command queue
 
 Routing and sign-off
 --------------------
@@ -423,6 +431,18 @@ Routing and sign-off
      - 110,141
      - -
      - Power on the workload, section Rebuilt on a new machine
+   * - first make signoff after the command queue mend
+     - 206ba27 before it was amended (the row in tb/pending), the mend uncommitted
+     - both
+     - layout built; both sign-off runs stopped: two lists of open items, tb/pending and signoff/pending
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 110,141
+     - 25,127 and 31,810
+     - Command queue
    * - command queue mend, the top laid out again
      - 49027c5 (layout from the sources of aeeca63)
      - both
