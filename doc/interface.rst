@@ -694,8 +694,9 @@ wait states.
 
 An APB reset clears the synchronized compute-reset flag. While a compute reset
 is still in progress, the flag shows it again from the second ``pclk`` edge
-after the APB logic leaves reset, and an access to a ``clk``-domain register in
-between waits and then completes with ``pslverr`` = 1.
+after the APB logic leaves reset, and a read of a ``clk``-domain register in
+between waits and then completes with ``pslverr`` = 1, and a write completes
+without waiting for the flag, with ``pslverr`` = 0.
 
 Test ports
 ==========
