@@ -1,4 +1,4 @@
-.PHONY: reset-sim lane-sim scan-sim scan-sim-tile scan-sim-top
+.PHONY: reset-sim lane-sim interface-probes scan-sim scan-sim-tile scan-sim-top
 
 POPPY ?= poppy
 SIM_BUILD ?= $(BUILD)/sim
@@ -32,6 +32,20 @@ lane-sim:
 	@mkdir -p $(LANE_SIM)
 	@printf '%s\n' $(LANE_SIM_FILES) > $(LANE_SIM)/files.f
 	@$(call simulate,$(LANE_SIM)/files.f,smu_lane_tb,$(LANE_SIM)/lane.log,LANE SIM PASS,)
+
+# INTERFACE PROBES
+# Directed runs of the top's RTL that print the edges behind the interface
+# specification's timing statements; they judge nothing but that they ran to the end.
+PROBE_SIM := $(SIM_BUILD)/probes
+PROBES := smu_probe_status smu_probe_apb_reset
+
+interface-probes:
+	@mkdir -p $(PROBE_SIM)
+	@for probe in $(PROBES); do \
+	    printf '%s\n' $(filter-out tests/reset/%,$(RESET_SIM_FILES)) tests/cases/interface/$$probe.sv > $(PROBE_SIM)/$$probe.f; \
+	    $(call simulate,$(PROBE_SIM)/$$probe.f,$$probe,$(PROBE_SIM)/$$probe.log,INTERFACE PROBE DONE,) || exit 1; \
+	    grep -v "^INTERFACE PROBE DONE" $(PROBE_SIM)/$$probe.log | grep -E "edge|cycles"; \
+	done
 
 # SCAN SHIFT SIMULATION
 # The placed netlists of both levels, with the kit's cell models. The clock gates and
