@@ -124,6 +124,14 @@ Testbench and mutant runs
      - aeeca63
      - lock, design, bench (15 of 15), mutants and coverage passed, two control survivors, throughput figures unchanged
      - Command queue
+   * - ``make interface-probes``
+     - 8542ec7
+     - ran to the end: CYCLES adds e2 - e1; CMD_RSVD and ACT_TLAST set at the second edge; after an APB reset a STATUS write ends at edge 4 or 5 with pslverr 0, a read at edge 6 with pslverr 1
+     - Interface probes
+   * - ``make interface-probes`` on a reset probe that left rst_n high
+     - 8542ec7, the copy uncommitted
+     - failed as it should: the probe's error fired, status 1
+     - Interface probes
 
 Routing and sign-off
 --------------------

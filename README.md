@@ -82,7 +82,9 @@ the register-file report, the hand-off views (`make handoff`) and, in release
 1.1, the power breakdown, the clock gates of the SRAMs and the zero bits, the
 radix-4 lanes, the weight file's write word by group and the release's power
 goals (run record on power), and after it the command queue's slot rule with
-the top laid out again (run record on the command queue).
+the top laid out again (run record on the command queue) and the directed runs
+behind the interface specification's timing statements (run record on the
+interface probes).
 
 `make signoff` rebuilds both levels to GDS from a clean checkout, runs
 `signoff` on each and then our own checks: the layout checks of both levels,
@@ -163,7 +165,10 @@ the last sign-off run's workload activity), `make supply-points` (copies the
 grid's feed points into the top's sign-off configuration),
 `make ir-estimate-top` (the design-time drop estimate of the grid),
 `make flat-timing`, `make clock-figures`, `make port-timing` (the clock arrival
-that the top's port budgets count from, at SS and FF), `make pictures` and
+that the top's port budgets count from, at SS and FF), `make interface-probes`
+(directed runs of the top's RTL that print the edges behind the interface
+specification's timing statements; run record on the interface probes),
+`make pictures` and
 `make drc-draws` (further DRC draws of the sign-off, one for each seed in
 `DRC_SEEDS` and level in `DRC_LEVELS`, each on `DRC_CORES` cores, and the
 windows that all runs have seen; on release 1.1's layout the top's 1,094 took
